@@ -1,0 +1,35 @@
+module lms_engine #(
+    parameter int LANES = 3
+) (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        scan_en,
+    input  logic        run,
+    input  logic        enable,
+    input  logic        adapt,
+    input  logic [15:0] mu,
+    input  logic        in_valid,
+    input  logic [23:0] ref0,
+    input  logic [23:0] ref1,
+    input  logic [23:0] err,
+    input  logic        lms_load,
+    output logic [23:0] y,
+    output logic        quiet,
+    output logic [10:0] pass_cycles,
+    output logic        weights_kept,
+    input  logic [6:0]  host_req,
+    input  logic        host_we,
+    input  logic [7:0]  host_addr,
+    input  logic [47:0] host_wdata,
+    output logic        host_ack,
+    output logic [47:0] host_rdata,
+    input  logic        bist_en,
+    input  logic [6:0]  bist_sel,
+    input  logic        bist_we,
+    input  logic        bist_re,
+    input  logic [7:0]  bist_addr,
+    input  logic        bist_data,
+    output logic [6:0]  bist_ones,
+    output logic [6:0]  bist_zeros
+);
+endmodule

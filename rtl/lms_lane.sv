@@ -1,0 +1,2 @@
+module lms_lane ();
+endmodule
