@@ -255,7 +255,8 @@ Bits not named read 0.
      - MBIST owns the memories
    * - 8
      - OVERLOAD
-     - the modulator is in overload recovery
+     - the modulator's overload count is not zero (specification, section "Delta-sigma
+       modulator")
 
 Memory access
 -------------

@@ -186,6 +186,7 @@ Section i uses the words 5i to 5i + 4 of its bank in the order b0, b1, b2, a1, a
 bits 23:0 of its word (bits 31:24 are ignored).
 A bank switch that the host requests takes effect at the first CIC ``valid`` after the request,
 so a sample never mixes two banks.
+The section states are kept across a bank switch.
 States start at zero when the engine starts.
 
 FIR decimator and DC blocker
@@ -241,7 +242,7 @@ Pass m runs on ``ref0[m]``, ``ref1[m]`` and ``err[m]`` in three phases:
 
 The output stage adds y to the ear, and the ear adds the speaker to the noise, so the error is
 e = d + s * y and the update must descend with w = w - mu e x'.
-MU is a 16-bit register, so mu = MU / 2\ :sup:`16` scales the error.
+MU is a 16-bit unsigned register, so mu = MU / 2\ :sup:`16` scales the error.
 
 Lane N holds the references delayed by 128N to 128N + 127 in its history bank, one 48-bit entry
 per tap and reference: x in bits 47:24 and the filtered reference x' in bits 23:0.
@@ -294,18 +295,24 @@ behind the read, so the two ports never meet on one address.
 A pass starts at the FIR's ``valid`` for frame m, early in frame m + 1.
 Its y is loaded into the adaptive output register at ``frame_cnt`` = 339 of frame m + 2, and
 output-stage samples 4(m + 2) to 4(m + 2) + 3 add it.
-When adaptation is off (LMS_EN set, ADAPT_EN clear), phase U writes nothing.
+Phase U writes only when LMS_EN and ADAPT_EN are both set in the frame in which the pass runs
+(frame m + 1 for pass m), so the weights also freeze while gl ramps down.
 
 When the engine starts, it first clears both fields of every history entry in all lanes, and
 the weights as well unless the host has written a weight or the engine has run a pass since the
 last reset or MBIST (the status bit WEIGHTS_KEPT).
 Random or stale banks after power-up or MBIST would otherwise play full-scale noise.
-The clear takes 256 cycles in the frame in which the engine starts, and the first pass follows.
+The clear takes 256 cycles in the frame in which the engine starts, and the first pass is the
+one whose FIR valid comes after the clear (pass F0 when ANC and LMS start together, and pass
+Fs - 1 when LMS starts in frame Fs while ANC already runs).
 
 The adaptive output is scaled by a ramp gain gl (0 to 64): the output register takes
 ``(y[m] * gl) >>> 6``.
-At each load gl steps by one toward 64 while the engine runs, and toward 0 after LMS_EN has been
-cleared.
+gl is 0 when the engine starts.
+The register loads only in frames that follow a pass, the first at ``frame_cnt`` = 339 of frame
+F0 + 2.
+At each load gl first steps by one (toward 64 while LMS_EN is set, toward 0 after it is cleared),
+and the register then takes ``(y[m] * gl) >>> 6`` with the new gl, so pass F0 plays with gl = 1.
 The engine stops, and its clock gates close, at the first pass boundary at which gl is 0.
 
 Output stage
@@ -328,13 +335,16 @@ next eight bit slots n = 0 to 7 it gives
    u = prev + (((v[k] - prev) * (n + 1)) >>> 3)
 
 ending exactly on v[k], which becomes prev.
-A ramp gain ga (0 to 64) then scales u to ``(u * ga) >>> 6``; ga steps once per 384 kHz sample
-toward 64 while ANC runs and toward 0 after ANC_EN is cleared.
+A ramp gain ga (0 to 64) then scales u to ``(u * ga) >>> 6``.
+ga is 0 when ANC starts and steps by one at every interpolator load (``sub_cnt`` = 89), toward 64
+while ANC runs and toward 0 after ANC_EN is cleared.
+The new value applies from bit slot 2, so slots 0 and 1 of the starting frame use ga = 0.
 The modulator's numbers, its clamps and its overload recovery are given in the section
 "Delta-sigma modulator".
 
-When ANC stops, ga reaches 0, the modulator is reset, and ``amp_clk`` and ``amp_dat`` are then
-held low from the next bit slot on, so the amplifier sees a stopped clock and mutes.
+When ga reaches 0 at an interpolator load after ANC_EN has been cleared, the modulator is reset
+at that load, and ``amp_clk`` and ``amp_dat`` are held low from bit slot 2 of that sample on, so
+the amplifier sees a stopped clock and mutes.
 When ANC starts, ``amp_clk`` runs from the first bit slot of the starting frame, the modulator
 starts from its reset state, and ga ramps up from 0.
 
@@ -344,7 +354,126 @@ the cycle in which the output-stage input register first holds the new v[k].
 Delta-sigma modulator
 ~~~~~~~~~~~~~~~~~~~~~
 
-(Given by the reference model's design; see below.)
+The modulator is a fourth-order loop of four delaying integrators in cascade with distributed
+feedback (CIFB) and a one-bit quantizer.
+Its noise transfer function has all four zeros at DC and a maximally flat high-pass response
+whose gain peaks at 1.5 at half the bit rate, the usual limit for a one-bit loop:
+
+.. code-block:: text
+
+   NTF(z) = (z - 1)^4 / D(z)
+   D(z)   = z^4 - 3.194364 z^3 + 3.892021 z^2 - 2.135836 z + 0.444445
+          = w^4 + 0.805636 w^3 + 0.308928 w^2 + 0.065113 w + 0.006265      (w = z - 1)
+
+The input enters the first integrator only, so the signal transfer function D(1) / D(z) is
+unity at DC and flat to within 0.01 dB up to 20 kHz.
+
+We work in integers throughout.
+The input q of a bit slot is the interpolator output after the ramp gain, ``(u * ga) >>> 6``,
+24 bits, and it is added to the first integrator without scaling.
+The quantizer level is set by the feedback constants alone: in the units of the first
+integrator it is A1 = 19 x 2\ :sup:`20`, so the 24-bit full scale 2\ :sup:`23` is 8/19 = 0.421
+of the level.
+The loop stays stable for DC up to 0.60 of the level (its maximum stable amplitude, MSA, found by
+simulation), so full scale lies 3.1 dB below the MSA.
+The clip at that level is the ``sat_24`` of v[k]: the interpolator stays between its two end
+points and ga is at most 64, so q never leaves the 24-bit range.
+The other constants are the coefficients of D in w scaled by the state scales.
+With L = A1 / 0.006265 (about 3.18 x 10\ :sup:`9`) they are A2 = 0.065113 L / 4,
+A3 = 0.308928 L / 16 and A4 = 0.805636 L / 32, rounded to integers.
+The shifts between the integrators give the four states about the same range.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constant
+     - Value
+     - Hex
+   * - A1
+     - 19,922,944
+     - 0x1300000
+   * - A2
+     - 51,763,322
+     - 0x315D87A
+   * - A3
+     - 61,397,297
+     - 0x3A8D931
+   * - A4
+     - 80,057,137
+     - 0x4C59331
+
+Each bit slot j makes one step.
+The bit launched on ``amp_dat`` in slot j is taken from x4 as the step of slot j - 1 left it,
+and the step of slot j then uses q[j], the value for slot j:
+
+.. code-block:: text
+
+   bit = (x4 >= 0)                                    launched in slot j
+   f   = bit ? +1 : -1
+   x4  = clamp(x4 + (x3 >>> 1) - f * A4)
+   x3  = clamp(x3 + (x2 >>> 2) - f * A3)
+   x2  = clamp(x2 + (x1 >>> 2) - f * A2)
+   x1  = clamp(x1 + q[j] - f * A1)
+
+   clamp(s) = min(max(s, -2^29), 2^29 - 1)
+
+Every right-hand side uses the states left by slot j - 1.
+The lines can therefore be computed in parallel, or one after another in the order shown with
+the states updated in place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Width (signed)
+     - Note
+   * - q
+     - 24
+     - ``(u * ga) >>> 6``
+   * - x1 to x4
+     - 30
+     - clamped to -2\ :sup:`29` and 2\ :sup:`29` - 1
+   * - sums before the clamp
+     - 31
+     - cannot overflow
+   * - overload count c
+     - 6 (unsigned)
+     - 0 to 32
+
+At full-scale input (DC of either sign, sines up to 20 kHz, square waves and random steps at
+384 kHz) the largest state magnitude is 2\ :sup:`27.6`.
+The clamps therefore leave a margin of 2.6 and never act on a 24-bit input.
+They exist for a loop that has gone unstable anyway.
+
+A slot is clamped when at least one of its four sums lies outside the clamp range.
+The overload count c goes up by one in a clamped slot and down by one in any other slot, never
+below 0.
+When c reaches 32, that slot writes 0 into all four integrators instead of the clamped sums, and
+c returns to 0.
+The output ``overload`` (STATUS bit OVERLOAD) is high while c is not 0.
+Note that we count up and down rather than count consecutive clamped slots.
+An unstable loop settles into a large limit cycle that clamps in about 9 of 10 slots, so a count
+of consecutive slots would rarely complete and the loop would stay stuck after the input
+returns to range.
+
+In the reset state x1 to x4 and c are 0, so the first bit after a reset is 1.
+The modulator is in this state in slot 0 of the frame in which ANC starts.
+
+.. list-table:: Modulator performance (simulation of the integer loop above)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - MSA, DC of either sign, stable for 2\ :sup:`20` slots
+     - 0.60 of the level (0.605 fails)
+   * - full scale
+     - 0.421 of the level, 3.1 dB below the MSA
+   * - ones density at full-scale DC
+     - 0.711 (positive), 0.289 (negative)
+   * - in-band noise and distortion, 20 Hz to 20 kHz, 1 kHz sine at -3 dBFS
+     - -96 dBFS
+   * - in-band noise, 20 Hz to 20 kHz, 1 kHz sine at -60 dBFS
+     - -99 dBFS
 
 Modes and engine control
 ------------------------
@@ -380,3 +509,61 @@ states.
 LMS_EN starts the FxLMS engine when ANC runs.
 With ANC_EN clear the chip is idle: only the CICs, the SPI and the TAP run, and the engines'
 clock gates are closed.
+
+Test and reset
+--------------
+
+The TAP has a 4-bit instruction register with IDCODE, BYPASS, SCAN_MODE and MBIST (interface
+specification, section "TAP").
+SCAN_MODE sets ``test_mode``, which clocks the SPI shift logic from CLK, bypasses the reset
+synchronizers and lets ``scan_en`` open every clock gate.
+Four scan chains of about equal length hold every CLK-domain and SCLK-domain register.
+The TAP's registers stay off the chains, because they hold the test mode.
+MBIST runs March C- at speed on each SRAM in turn through its BIST port.
+BIST_EN comes from ``u_mbist`` registers in the CLK domain, after the start request has been
+synchronized from TCK, and it is held low under ``test_mode``.
+Before BIST_EN rises the engines stop at their boundaries and host accesses are refused, and MEN
+is low for a cycle before and after each change of BIST_EN.
+A weight bank is tested with its writes on port B and its reads on port A, so one March covers
+both ports.
+
+``rst_n`` clears the CLK domain (asynchronous assertion, synchronized release), the SPI frame
+logic and the TAP's SCAN_MODE and MBIST enables.
+It does not reset the TAP controller, because IEEE 1149.1 does not allow a system reset to
+disturb a board's JTAG chain; ``trst_n`` and TMS do that.
+The interface specification gives each reset's effect and minimum length.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Kit macro
+     - Size (um)
+     - Use
+   * - ``u_core.u_bq.u_coef_ram``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 416.6 x 118.8
+     - biquad coefficients, two banks
+   * - ``u_core.u_lms.u_smodel_ram``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 416.6 x 118.8
+     - secondary-path model, 256 taps
+   * - ``u_core.u_lms.u_lane_N.u_weight_ram``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 702.8 x 137.0
+     - weights, read on port A, written on port B
+   * - ``u_core.u_lms.u_lane_N.u_hist_ram``
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - 596.5 x 118.8
+     - x and x' history
+
+Each SRAM sits behind a wrapper (instance path ending in ``u_macro``), which registers every DOUT
+bit in a flip-flop beside the macro, because at the slow corner the read access takes 5.1 to
+5.4 ns of the 7.23 ns period and DOUT may carry only 64 fF.
+Logic starts from that register, so read data are available two cycles after the request.
+At the slow corner the inputs need 0.92 to 0.97 ns of hold on the address and 1.03 to 1.05 ns
+on data and mask, which clock-to-Q does not cover, so the flow adds delay cells there.
+The DLY pins are tied high, as the datasheet requires.

@@ -1,0 +1,172 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and worked from the
+requirements and the plan alone.
+They worked concrete cases through the plan and reported only faults that they could show with
+a failing case.
+A second reading of the plan and the requirements, in which nothing was run, added six cases
+(S1 to S6).
+The plan and the specification carry every fix below.
+The last column names the testbench run (``+test=NAME``), model test, flow run or check that
+covers the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A host read of a lane's history bank that arrives as a pass starts waits up to 780 cycles,
+       but the SPI turnaround byte lasts about 55 CLK cycles, so MISO would shift stale data.
+     - serious
+     - SRAM accesses are posted through the register file with a ready bit; only register reads
+       use the turnaround.
+     - ``+test=workload`` (posted reads and writes of every SRAM during full adaptation)
+   * - R2
+     - Capturing the PDM bit 32 cycles after the mic clock rises reads a released line, because a
+       microphone drives its data only for the half period after its launching edge.
+     - serious
+     - Every microphone launches on the rising edge, and the bit is captured 20 CLK periods after
+       it (multicycle setup 20, hold 19, with an assertion on the phase).
+     - microphone model with random data outside its valid window in every run; assertion in
+       ``clk_reset``; setup and hold on ``mic_dat_*`` at every corner
+   * - R3
+     - A saturated sum holds the modulator input above its maximum stable amplitude, and the
+       integrators run away.
+     - serious
+     - Full scale maps 3 dB below the maximum stable amplitude, the interpolated input is
+       clipped there, the integrators are clamped, and the loop resets on lasting overload.
+     - ``+test=overload``; model test of the modulator with full-scale DC, sine and noise
+   * - R4
+     - With e = d + s * y, the update w = w + mu e x' climbs the gradient and the weights
+       saturate on a 200 Hz tone.
+     - serious
+     - The update is w = w - mu e x'.
+     - model test of closed-loop convergence on a 200 Hz tone (and divergence with the other
+       sign); ``+test=workload`` bit-exact against the model
+   * - R5
+     - With JTAG left open on a board, the instruction register could come up in SCAN_MODE or
+       MBIST after a clean reset.
+     - serious
+     - SCAN_MODE and MBIST act through enable registers that ``rst_n``, ``trst_n`` and
+       Test-Logic-Reset all clear; the integration notes ask for a pull-down on ``trst_n``
+       (see also S4).
+     - four-state Icarus simulation with ``trst_n``, ``tck`` and ``tms`` undriven and ``rst_n``
+       pulsed
+   * - R6
+     - In idle ``amp_dat`` held its last bit while ``amp_clk`` ran, the gated register file could
+       not be reached, the last adaptive output stayed as DC, and a lane gated mid-pass resumed
+       at a random position.
+     - serious
+     - Engines start and stop only at frame boundaries, the adaptive output ramps to zero before
+       its gates close, idle ramps the output to zero and then holds ``amp_clk`` and ``amp_dat``
+       low, and the register file's gate opens on a pending request.
+     - ``+test=modes``
+   * - R7
+     - 3,000 lane cells and 300 hold cells filled a 130 um lane channel to 79%.
+     - serious
+     - 180 um channels in a 1,348 um stack on the core's south edge.
+     - local density and global-route overflow over the lane channels in the placement run
+   * - R8
+     - Sizing the core from the area after repair gave 45 to 48% utilization at the start, and
+       the south pad row then had too little room.
+     - serious
+     - The core is sized from the synthesized netlist with scan flops (about 1,520 um), and the
+       south row's I/O supply pair moved north.
+     - floorplan check in CI (utilization, pad sides and counts)
+   * - R9
+     - SRAM hold was read at the table's smallest slew; the inputs need 0.92 to 1.05 ns at the
+       slow corner.
+     - minor
+     - About 1,000 delay cells are budgeted for hold repair at the SRAM inputs.
+     - hold at the slow and fast corners in sign-off
+   * - R10
+     - Metal5 runs horizontally and the SRAM strips block Metal1 to Metal4, so no signal can cross
+       the lane stack from north to south.
+     - minor
+     - A 60 um corridor west of the stack carries that traffic.
+     - floorplan check (corridor kept free); routing run
+   * - R11
+     - LANES of 2 or 4 changes the SRAM count and does not fit this floorplan.
+     - minor
+     - A lane count other than 3 is a plan change with its own review.
+     - first synthesis count in the run record
+   * - R12
+     - A host write on weight port B could meet the engine's port A on one address.
+     - minor
+     - A weight bank is free for the host only outside phase F and outside phase U plus four
+       cycles.
+     - ``+test=workload``
+   * - R13
+     - A four-phase write handshake cannot complete, because no SCLK edge follows the frame.
+     - minor
+     - A holding register that CS_N does not clear, and a toggle request synchronized into CLK.
+     - ``+test=spi`` (back-to-back write frames at 20 MHz)
+   * - R14
+     - A rounded y in the transposed state update amplifies rounding noise by about 80 dB in a
+       100 Hz section at 384 kHz.
+     - minor
+     - y at full precision in the state update (7 products a section), 48-bit states.
+     - model test of the noise floor of such a section
+   * - R15
+     - BIST_EN driven from the TAP has no timing arc and toggles during scan.
+     - minor
+     - BIST_EN comes from synchronized ``u_mbist`` registers, the engines stop first, host
+       accesses are refused, MEN is low around each change, and BIST_EN is held low under
+       ``test_mode``.
+     - ``+test=mbist``
+   * - R16
+     - A bank switch can wait 360 cycles, so the host could write the bank still in use.
+     - minor
+     - BANK_PENDING, and writes to either bank refused until the switch.
+     - ``+test=bank``
+   * - R17
+     - The CIC gives +32,768 on a run of ones, which wraps in 16 bits.
+     - minor
+     - The CIC output saturates to 16 bits.
+     - ``+test=overload``; model test of the CIC on a run of ones
+   * - S1
+     - Neither reset nor start cleared the weight and history banks, so the first pass summed
+       random weights and samples (about 9 times full scale), also after MBIST and after an
+       off/on cycle.
+     - serious
+     - At every start the engine clears the history, and the weights unless the host wrote them
+       or a pass kept them since the last reset or MBIST (WEIGHTS_KEPT).
+     - ``+test=workload`` (gate-level runs start from random memories); ``+test=mbist``
+   * - S2
+     - A 1% microphone offset drives the weights in one direction, because the update has no
+       leak and the ear carries no DC, and the output clips within 20 s.
+     - serious
+     - A DC blocker with exact integration (no residual DC) on both references and the error.
+     - model test with a 1% offset over a simulated 20 s
+   * - S3
+     - A reset during an SPI read restarted the frame logic mid-frame, which could take the rest
+       of the frame as a register write.
+     - serious
+     - If CS_N is low while ``rst_n`` is low, the SPI ignores the rest of that frame until CS_N
+       has been high.
+     - ``+test=resets`` (release at every bit of a read and a write)
+   * - S4
+     - ``rst_n`` reset the TAP controller, which IEEE 1149.1 forbids for a system reset, and broke
+       a board JTAG chain in Shift-DR.
+     - serious
+     - The TAP controller and instruction register are reset only by ``trst_n`` and TMS; ``rst_n``
+       clears only the SCAN_MODE and MBIST enables.
+     - ``+test=tap`` (``rst_n`` pulsed in Shift-DR)
+   * - S5
+     - Scan capture (``test_mode`` 1, ``scan_en`` 0) is none of the timed modes, so SCLK-domain to
+       CLK-domain paths could fail hold on good dies.
+     - serious
+     - A capture timing run (25 MHz, setup and hold at all corners, no crossing exceptions).
+     - open: capture-mode timing run on the final layout
+   * - S6
+     - ``spi_miso`` on a plain output pad blocks a shared SPI bus while this chip is deselected.
+     - serious
+     - ``spi_miso`` uses a three-state pad, enabled only while CS_N is low and the SPI is out of
+       reset.
+     - ``+test=spi`` (a second slave on the shared MISO line)
