@@ -105,8 +105,8 @@ module madanga (
     sg13g2_IOPadIn         u_pad_scan_en (.pad(scan_en), .p2c(core_scan_en));
 
     for (genvar chain = 0; chain < 4; chain++) begin : g_scan_pad
-        sg13g2_IOPadIn      u_pad_scan_in  (.pad(scan_in[chain]),  .p2c(core_scan_in[chain]));
-        sg13g2_IOPadOut16mA u_pad_scan_out (.pad(scan_out[chain]), .c2p(core_scan_out[chain]));
+        (* keep *) sg13g2_IOPadIn u_pad_scan_in  (.pad(scan_in[chain]),  .p2c(core_scan_in[chain]));
+        (* keep *) sg13g2_IOPadOut16mA u_pad_scan_out (.pad(scan_out[chain]), .c2p(core_scan_out[chain]));
     end
 
     // Core and I/O supply pads, placed by the pad ring script
