@@ -347,6 +347,10 @@ at that load, and ``amp_clk`` and ``amp_dat`` are held low from bit slot 2 of th
 the amplifier sees a stopped clock and mutes.
 When ANC starts, ``amp_clk`` runs from the first bit slot of the starting frame, the modulator
 starts from its reset state, and ga ramps up from 0.
+If ANC_EN is set again after the output has muted but before the engines have stopped (the
+FxLMS engine can hold them during its own ramp), the stage restarts at the next frame boundary as
+at a start: ``amp_clk`` runs from slot 0, the modulator starts from its reset state, the first
+end point is 0 and ga ramps up from 0.
 
 The latency register FB_LATENCY holds the number of cycles from the feedback CIC's ``valid`` to
 the cycle in which the output-stage input register first holds the new v[k].
