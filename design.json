@@ -10,7 +10,11 @@
     "rtl/clk_reset.sv",
     "rtl/pdm_cic.sv",
     "rtl/fir_decim.sv",
+    "rtl/bq_adder.sv",
+    "rtl/bq_multiplier.sv",
     "rtl/bq_engine.sv",
+    "rtl/lms_adder.sv",
+    "rtl/lms_multiplier.sv",
     "rtl/lms_lane.sv",
     "rtl/lms_engine.sv",
     "rtl/out_stage.sv",
@@ -23,18 +27,54 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.2338, "target_ns": 7.2338},
-    {"port": "spi_sclk", "period_ns": 50.0, "target_ns": 50.0},
-    {"port": "tck", "period_ns": 100.0, "target_ns": 100.0}
+    {
+      "port": "clk",
+      "period_ns": 7.2338,
+      "target_ns": 7.2338
+    },
+    {
+      "port": "spi_sclk",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    },
+    {
+      "port": "tck",
+      "period_ns": 100.0,
+      "target_ns": 100.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "madanga_tb",
-    "files": ["tb/madanga_tb.sv"],
+    "files": [
+      "tb/spi_master.sv",
+      "tb/spi_second_slave.sv",
+      "tb/jtag_driver.sv",
+      "tb/pdm_microphone.sv",
+      "tb/amp_monitor.sv",
+      "tb/madanga_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=fixed +seed=2",
+      "+test=idle +seed=3",
+      "+test=modes +seed=4",
+      "+test=spi +seed=5",
+      "+test=resets +seed=6",
+      "+test=tap +seed=7",
+      "+test=mbist +seed=8",
+      "+test=bank +seed=9",
+      "+test=overload +seed=10"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/madanga_model.py",
@@ -44,7 +84,18 @@
     "RM_IHPSG13_2P_256x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["sdc/madanga_func.sdc"]},
-  "goal": {"figure": "bench_max_lms_pass_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "sdc/madanga_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_max_lms_pass_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
