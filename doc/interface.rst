@@ -77,7 +77,7 @@ Resets
      - every CLK-domain register (assertion asynchronous, release synchronized to CLK), the SPI
        frame logic, and the TAP's SCAN_MODE and MBIST enables; not the TAP controller or its
        instruction register
-     - 8 CLK periods (58 ns), and 2 SCLK periods more if a frame is in progress
+     - 8 CLK periods (58 ns)
    * - ``trst_n`` low
      - the TAP controller, its instruction register (IDCODE) and the SCAN_MODE and MBIST
        enables, asynchronously
@@ -123,12 +123,13 @@ Every frame starts with ``spi_cs_n`` falling and addresses one 32-bit register.
      - data[31:0] on MISO, bit 31 sampled by the host at edge 16
 
 Edges are counted from 0, the first rising edge after ``spi_cs_n`` falls.
-A write takes effect once the 40th bit has been captured, about 4 CLK cycles later.
+A write takes effect 5 to 6 CLK cycles after the 40th bit has been captured.
 Because no SCLK edge follows the end of a frame, a write leaves its data in a holding register
 that ``spi_cs_n`` does not clear and flips a request that CLK synchronizes, so back-to-back
 write frames at the full SCLK rate are all applied, in order.
-For a read, the register's value is taken in CLK within 30 CLK cycles of edge 7 and returned
+For a read, the register's value is taken in CLK about 5 CLK cycles after edge 7 and returned
 through the turnaround byte.
+MISO is 0 during the address and turnaround bytes and during write frames.
 A frame that ends early is ignored; a read frame cut after edge 7 has no side effect.
 Extra bits after a complete frame are ignored, and MISO is 0 for them.
 
@@ -211,7 +212,8 @@ Bits not named read 0.
      - LMS_PASS_CYCLES
      - R
      - 0
-     - bits 10:0, cycles from the start to the end of the last FxLMS pass
+     - bits 10:0, cycles of the last FxLMS pass, from the FIR's valid to the last weight write,
+       both counted
    * - 0x11
      - FB_LATENCY
      - R
@@ -285,11 +287,11 @@ sample has such slots, so an access completes within 1,440 cycles even during fu
    * - 1
      - ``u_lms.u_smodel_ram``
      - 256 x 32
-     - outside phase S
+     - outside phase S and the two cycles before it
    * - 2, 4, 6
      - ``u_lms.u_lane_N.u_weight_ram`` (N = 0, 1, 2)
      - 256 x 32
-     - outside phase F and outside phase U plus four cycles
+     - outside phase F, outside phase U plus four cycles, and outside the start clear
    * - 3, 5, 7
      - ``u_lms.u_lane_N.u_hist_ram``
      - 256 x 48
@@ -298,7 +300,10 @@ sample has such slots, so an access completes within 1,440 cycles even during fu
 A posted access is refused, and MEM_REFUSED is set, in these cases, and the order against the
 engine is then free of effect: a MEM_CMD while MEM_BUSY is set; a write to the coefficient bank
 in use, or to either bank while BANK_PENDING is set; any access while MBIST_ACTIVE is set.
-A refused command is dropped and MEM_BUSY is unchanged.
+A refused command is dropped, and MEM_BUSY and the MEM_CMD readback are unchanged.
+MEM_WDATA_LO and MEM_WDATA_HI may be written while MEM_BUSY is set, because the data are copied
+when the access is posted.
+While the engines are stopped, a posted access completes within 8 CLK cycles.
 A host write to a weight bank sets WEIGHTS_KEPT.
 A host write and an engine write never meet on one address in one cycle, because the host is
 served only in free slots; a host read of a weight or history word during adaptation returns the
@@ -310,7 +315,8 @@ Coefficient banks
 Writing BANK_SELECT with a bank other than BANK_ACTIVE sets BANK_PENDING.
 At the next CIC sample the biquad engine switches, BANK_ACTIVE follows, BANK_PENDING clears and
 BANK_SWITCHED is set.
-A BANK_SELECT write while BANK_PENDING is set is ignored and sets MEM_REFUSED.
+A BANK_SELECT write while BANK_PENDING is set, or while a posted access to MEMORY 0 waits, is
+ignored and sets MEM_REFUSED, so a write to the idle bank can never land after the switch.
 The intended use is: write the idle bank, then switch.
 
 TAP
@@ -354,4 +360,6 @@ Interrupt
 ---------
 
 ``irq`` is high while any bit of IRQ_STATUS & IRQ_ENABLE is set.
+OVERLOAD and MBIST_DONE are set when their source rises, and an event that arrives in the same
+cycle as a write of 1 to clear it wins, so it is never lost.
 It is registered in CLK and low in reset.

@@ -169,16 +169,16 @@ state-update products follow in the rest of the sample.
 
    * - Step
      - Cycles
-   * - CIC output register to the first section's operand
-     - 1
+   * - CIC valid to the first section's product stage (coefficient read)
+     - 2
    * - 8 sections of 4 cycles
      - 32
    * - sum with the feedforward and adaptive outputs, saturate
      - 2
    * - output stage input register
      - 1
-   * - Total (limit 72)
-     - 36
+   * - Total (limit 72), as FB_LATENCY reads it
+     - 37
 
 Coefficients sit in a 256 x 32 SRAM in two banks of 128 words, bank b at addresses 128b to
 128b + 127.
@@ -188,6 +188,7 @@ A bank switch that the host requests takes effect at the first CIC ``valid`` aft
 so a sample never mixes two banks.
 The section states are kept across a bank switch.
 States start at zero when the engine starts.
+A sample still in flight when the engine stops gives no result, and the chain outputs go to 0.
 
 FIR decimator and DC blocker
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -263,7 +264,7 @@ Lane N's weight for reference r and delay 128N + t lies at address 128r + t of i
    * - history move
      - all
      - one read and one write of both references
-     - about 4
+     - 6
    * - F, adaptive filter
      - all
      - y partial = sum of w x over 256 entries
@@ -276,14 +277,14 @@ Lane N's weight for reference r and delay 128N + t lies at address 128r + t of i
      - all
      - w = w - g x' over 256 entries
      - 256
-   * - pipeline fill and sums
+   * - pipeline fill, x' sums and writes
      - all
      -
      - about 16
    * - Pass (budget 1,440)
      -
      -
-     - about 790
+     - 790 (LMS_PASS_CYCLES)
 
 The 256-tap model needs x delayed by 0 to 255, which only lanes 0 and 1 hold, so lane 2 idles
 in phase S.
@@ -292,7 +293,10 @@ each coefficient serves both references on two consecutive cycles.
 Port A of a weight bank reads in F and U, and port B writes the updated weight four cycles
 behind the read, so the two ports never meet on one address.
 
-A pass starts at the FIR's ``valid`` for frame m, early in frame m + 1.
+A pass starts at the FIR's ``valid`` for frame m, which comes 11 cycles after the last CIC
+sample of the frame (``frame_cnt`` = 1,431), and runs on into frame m + 1.
+The engine counts its circular pointer p from the ``lms_load`` pulses, which relies on that
+``valid`` arriving before ``frame_cnt`` = 339 of frame m + 1.
 Its y is loaded into the adaptive output register at ``frame_cnt`` = 339 of frame m + 2, and
 output-stage samples 4(m + 2) to 4(m + 2) + 3 add it.
 Phase U writes only when LMS_EN and ADAPT_EN are both set in the frame in which the pass runs

@@ -134,7 +134,7 @@ module reg_file (
                               & (bank_pending | (command_address[7] == bank_active)));
 
     assign command_accepted = write_mem_cmd & !command_refused;
-    assign bank_refused     = write_bank_select & bank_pending;
+    assign bank_refused     = write_bank_select & (bank_pending | host_req[0]);
     assign host_ack         = (host_req[0] & bq_host_ack) | (|host_req[7:1] & lms_host_ack);
     assign read_done        = host_ack & !host_we;
 
@@ -249,7 +249,7 @@ module reg_file (
                 ctrl_lms_en  <= reg_wdata[1];
                 adapt_enable <= reg_wdata[2];
             end
-            if (write_bank_select && !bank_pending) begin
+            if (write_bank_select && !bank_pending && !host_req[0]) begin
                 bank_select <= reg_wdata[0];
             end
         end
