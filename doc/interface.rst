@@ -233,7 +233,8 @@ Bits not named read 0.
      - Meaning
    * - 0
      - ANC_RUNNING
-     - the biquad engine and output stage run
+     - the biquad engine and output stage run; it stays set after ``amp_clk`` has stopped
+       while the FxLMS engine finishes its own ramp
    * - 1
      - LMS_RUNNING
      - the FxLMS engine runs
@@ -254,7 +255,8 @@ Bits not named read 0.
      - weights were written by the host or kept by a pass since the last reset or MBIST
    * - 7
      - MBIST_ACTIVE
-     - MBIST owns the memories
+     - MBIST has started: host accesses are refused, and the memories are MBIST's once
+       ANC_RUNNING and LMS_RUNNING are clear
    * - 8
      - OVERLOAD
      - the modulator's overload count is not zero (specification, section "Delta-sigma
@@ -312,7 +314,8 @@ value of the last completed pass or of a pass in progress, and which of the two 
 Coefficient banks
 -----------------
 
-Writing BANK_SELECT with a bank other than BANK_ACTIVE sets BANK_PENDING.
+Writing BANK_SELECT with a bank other than BANK_ACTIVE sets BANK_PENDING, whether or not ANC
+runs.
 At the next CIC sample the biquad engine switches, BANK_ACTIVE follows, BANK_PENDING clears and
 BANK_SWITCHED is set.
 A BANK_SELECT write while BANK_PENDING is set, or while a posted access to MEMORY 0 waits, is
@@ -353,6 +356,8 @@ Setting the MBIST enable starts memory BIST once: the engines stop at their boun
 ramps above), host accesses are refused, and March C- runs on each SRAM in turn at speed through
 its BIST port.
 The MBIST data register captures DONE and FAIL, which stay until the next start or ``rst_n``.
+When MBIST ends, the engines start again as CTRL asks, and every SRAM then holds March patterns,
+so the host should clear CTRL before MBIST and reload the coefficients and the model after it.
 Under ``test_mode`` BIST_EN is held low.
 MEM_CMD accesses that a running MBIST refuses are answered as above.
 

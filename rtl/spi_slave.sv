@@ -58,19 +58,24 @@ module spi_slave (
     logic [6:0]  held_addr;
     logic [31:0] held_wdata;
     logic        ack_level;
+    logic        miso_drive;
 
     assign frame_reset_n = rst_n_pad & (test_mode | (!cs_n & !frame_blocked));
     assign read_ready    = (ack_level == read_toggle);
     assign miso          = shift[31];
+
+    // The pad enable also follows CS_N directly, so MISO is released while deselected in
+    // SCAN_MODE too, where CS_N does not reset the frame logic.
+    assign miso_en       = miso_drive & !cs_n;
 
     always_ff @(posedge spi_clk or negedge frame_reset_n) begin
         if (!frame_reset_n) begin
             edge_count <= '0;
             shift      <= '0;
             reading    <= 1'b0;
-            miso_en    <= 1'b0;
+            miso_drive <= 1'b0;
         end else begin
-            miso_en <= 1'b1;
+            miso_drive <= 1'b1;
             if (edge_count != 6'd48) begin
                 edge_count <= edge_count + 6'd1;
             end
