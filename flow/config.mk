@@ -1,0 +1,34 @@
+# Madanga-ANC chip, flat, on IHP SG13G2
+
+PROJECT_DIR ?= $(abspath $(dir $(DESIGN_CONFIG))/..)
+FLOW_DIR     = $(PROJECT_DIR)/flow
+
+include $(FLOW_DIR)/synth.mk
+
+# Floorplan
+# The core is square at 52% utilization of the area at the start of placement
+# (1,412,913 um2 of cells with scan flops and SRAMs), 3,434 sites by 436 rows. The die
+# adds 360 um a side: 40 um to the pads, 180 um of pad, 70 um of bond pad and 70 um to
+# the seal ring.
+export DIE_AREA      = 0 0 2368 2368
+export CORE_AREA     = 360 359.1 2008.32 2007.18
+export FOOTPRINT_TCL = $(FLOW_DIR)/pad_ring.tcl
+export MAKE_TRACKS   = $(FLOW_DIR)/make_tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/post_floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export TAPCELL_TCL   = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL       = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL  = $(FLOW_DIR)/post_pdn.tcl
+
+# Placement. Ports sit on pads, so they get no buffers, and timing-driven global
+# placement stays off because it fails with scan flops on this kit.
+export DONT_BUFFER_PORTS = 1
+export GPL_TIMING_DRIVEN = 0
+export PLACE_DENSITY     = 0.60
+export POST_RESIZE_TCL       = $(FLOW_DIR)/post_resize.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl
+
+# Routing: signals on Metal2 to Metal5, TopMetal1 and TopMetal2 carry power
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
