@@ -4,6 +4,7 @@
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
     "rtl/sync_2ff.sv",
+    "rtl/reset_stage.sv",
     "rtl/sram_sp_256x32.sv",
     "rtl/sram_sp_256x48.sv",
     "rtl/sram_dp_256x32.sv",

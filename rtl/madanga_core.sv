@@ -64,6 +64,25 @@ module madanga_core (
         .amp_clk     (amp_clk)
     );
 
+    // Local reset release per unit, so no reset net spans the die
+    logic rst_n_pdm;
+    logic rst_n_bq;
+    logic rst_n_fir;
+    logic rst_n_lms;
+    logic rst_n_out;
+    logic rst_n_spi;
+    logic rst_n_regs;
+    logic rst_n_mbist;
+
+    reset_stage u_rst_pdm   (.clk(clk), .rst_n(rst_n), .test_mode(test_mode), .rst_n_out(rst_n_pdm));
+    reset_stage u_rst_bq    (.clk(clk), .rst_n(rst_n), .test_mode(test_mode), .rst_n_out(rst_n_bq));
+    reset_stage u_rst_fir   (.clk(clk), .rst_n(rst_n), .test_mode(test_mode), .rst_n_out(rst_n_fir));
+    reset_stage u_rst_lms   (.clk(clk), .rst_n(rst_n), .test_mode(test_mode), .rst_n_out(rst_n_lms));
+    reset_stage u_rst_out   (.clk(clk), .rst_n(rst_n), .test_mode(test_mode), .rst_n_out(rst_n_out));
+    reset_stage u_rst_spi   (.clk(clk), .rst_n(rst_n), .test_mode(test_mode), .rst_n_out(rst_n_spi));
+    reset_stage u_rst_regs  (.clk(clk), .rst_n(rst_n), .test_mode(test_mode), .rst_n_out(rst_n_regs));
+    reset_stage u_rst_mbist (.clk(clk), .rst_n(rst_n), .test_mode(test_mode), .rst_n_out(rst_n_mbist));
+
     // PDM capture and CIC decimation
     logic [15:0] cic_ff0;
     logic [15:0] cic_ff1;
@@ -74,7 +93,7 @@ module madanga_core (
 
     pdm_cic u_pdm_ff0 (
         .clk         (clk),
-        .rst_n       (rst_n),
+        .rst_n       (rst_n_pdm),
         .scan_en     (scan_en),
         .pdm_capture (pdm_capture),
         .cic_dump    (cic_dump),
@@ -85,7 +104,7 @@ module madanga_core (
 
     pdm_cic u_pdm_ff1 (
         .clk         (clk),
-        .rst_n       (rst_n),
+        .rst_n       (rst_n_pdm),
         .scan_en     (scan_en),
         .pdm_capture (pdm_capture),
         .cic_dump    (cic_dump),
@@ -96,7 +115,7 @@ module madanga_core (
 
     pdm_cic u_pdm_fb (
         .clk         (clk),
-        .rst_n       (rst_n),
+        .rst_n       (rst_n_pdm),
         .scan_en     (scan_en),
         .pdm_capture (pdm_capture),
         .cic_dump    (cic_dump),
@@ -143,7 +162,7 @@ module madanga_core (
 
     bq_engine u_bq (
         .clk          (clk),
-        .rst_n        (rst_n),
+        .rst_n        (rst_n_bq),
         .scan_en      (scan_en),
         .run          (anc_run),
         .in_valid     (cic_valid_fb),
@@ -180,7 +199,7 @@ module madanga_core (
 
     fir_decim u_fir (
         .clk       (clk),
-        .rst_n     (rst_n),
+        .rst_n     (rst_n_fir),
         .scan_en   (scan_en),
         .run       (anc_run),
         .in_valid  (cic_valid_fb),
@@ -202,7 +221,7 @@ module madanga_core (
 
     lms_engine u_lms (
         .clk          (clk),
-        .rst_n        (rst_n),
+        .rst_n        (rst_n_lms),
         .scan_en      (scan_en),
         .run          (lms_run),
         .enable       (lms_enable),
@@ -240,7 +259,7 @@ module madanga_core (
 
     out_stage u_out (
         .clk         (clk),
-        .rst_n       (rst_n),
+        .rst_n       (rst_n_out),
         .scan_en     (scan_en),
         .run         (anc_run),
         .enable      (anc_enable),
@@ -269,7 +288,7 @@ module madanga_core (
 
     spi_slave u_spi (
         .clk       (clk),
-        .rst_n     (rst_n),
+        .rst_n     (rst_n_spi),
         .rst_n_pad (rst_n_pad),
         .test_mode (test_mode),
         .spi_clk   (spi_clk),
@@ -293,7 +312,7 @@ module madanga_core (
 
     reg_file u_regs (
         .clk            (clk),
-        .rst_n          (rst_n),
+        .rst_n          (rst_n_regs),
         .scan_en        (scan_en),
         .reg_wr         (reg_wr),
         .reg_rd         (reg_rd),
@@ -351,7 +370,7 @@ module madanga_core (
 
     mbist_ctrl u_mbist (
         .clk          (clk),
-        .rst_n        (rst_n),
+        .rst_n        (rst_n_mbist),
         .scan_en      (scan_en),
         .test_mode    (test_mode),
         .mbist_enable (mbist_enable),
