@@ -25,6 +25,7 @@ FLOORPLAN_INPUTS = $(PROJECT)/flow/config.mk $(PROJECT)/flow/pad_ring.tcl \
                    $(PROJECT)/flow/tapcell.tcl $(PROJECT)/flow/pdn.tcl $(PROJECT)/flow/post_pdn.tcl \
                    $(PROJECT)/flow/checks.tcl
 PLACE_INPUTS     = $(PROJECT)/flow/config.mk $(PROJECT)/flow/post_resize.tcl $(PROJECT)/flow/post_place.tcl \
+                   $(PROJECT)/flow/scan_stitch.tcl \
                    $(PROJECT)/flow/checks.tcl
 
 # Hash of a stage: its own inputs and the hash of the stage before
@@ -34,7 +35,7 @@ SYNTH_HASH     := $(call content_hash,$(SYNTH_INPUTS),flow)
 FLOORPLAN_HASH := $(call content_hash,$(FLOORPLAN_INPUTS),$(SYNTH_HASH))
 PLACE_HASH     := $(call content_hash,$(PLACE_INPUTS),$(FLOORPLAN_HASH))
 
-.PHONY: all synth floorplan place report-place check-floorplan early bench ci clean
+.PHONY: all synth floorplan place report-place check-floorplan check-scan model-test four-state early bench ci clean
 
 all: place
 
@@ -89,7 +90,18 @@ early: place
 bench:
 	signoff run signoff/madanga.toml --only lock,design,bench
 
-ci: bench check-floorplan early
+# Scan chains on the placed design
+check-scan: place
+	CHECK_SCAN_ODB=$(RESULTS)/3_place.odb $(OPENROAD) -no_init -no_splash -exit $(PROJECT)/scripts/check_scan.tcl
+
+# Reference model tests and the four-state simulation of the RTL
+model-test:
+	python3 model/test_model.py
+
+four-state:
+	bash scripts/four_state.sh
+
+ci: bench model-test four-state check-floorplan check-scan early
 
 clean:
 	rm -rf $(WORK)

@@ -28,6 +28,8 @@ export GPL_TIMING_DRIVEN = 0
 export PLACE_DENSITY     = 0.60
 export POST_RESIZE_TCL       = $(FLOW_DIR)/post_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl
+# Four scan chains stitched by location once the cells have places
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 # Routing: signals on Metal2 to Metal5, TopMetal1 and TopMetal2 carry power
 export MIN_ROUTING_LAYER = Metal2

@@ -111,17 +111,17 @@ set scan_enable [[scan_pad_pin $block scan_en p2c] getNet]
 set chain_lengths {}
 set report_lines {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set units $strip($chain)
-    set width [expr {double([lindex $units end 0] - [lindex $units 0 0]) / $dbu}]
+    set chain_units $strip($chain)
+    set width [expr {double([lindex $chain_units end 0] - [lindex $chain_units 0 0]) / $dbu}]
     set columns [expr {2 * max(1, int(round($width / (2 * $column_pitch))))}]
 
     set order {}
-    set count [llength $units]
+    set count [llength $chain_units]
     for {set column 0} {$column < $columns} {incr column} {
         set first [expr {($column * $count) / $columns}]
         set last [expr {(($column + 1) * $count) / $columns - 1}]
         set direction [expr {$column % 2 ? "-decreasing" : "-increasing"}]
-        foreach unit [lsort -integer $direction -index 1 [lrange $units $first $last]] {
+        foreach unit [lsort -integer $direction -index 1 [lrange $chain_units $first $last]] {
             lappend order {*}[lindex $unit 2]
         }
     }
@@ -145,24 +145,21 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set last_box $box
     }
 
-    # The RTL ties the core's scan_out low, so its tie cell goes
+    # Tail to the pad, in place of the RTL's tie
     set scan_out [scan_pad_pin $block "scan_out\[$chain\]" c2p]
     set tie_net [$scan_out getNet]
     $scan_out disconnect
-    if {$tie_net ne "NULL"} {
-        foreach iterm [$tie_net getITerms] {
-            set driver [$iterm getInst]
-            if {[string match sg13g2_tie* [[$driver getMaster] getName]] && [llength [$tie_net getITerms]] == 1} {
-                odb::dbInst_destroy $driver
-                odb::dbNet_destroy $tie_net
-                break
-            }
+    if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
+        set driver [[lindex [$tie_net getITerms] 0] getInst]
+        if {[string match sg13g2_tie* [[$driver getMaster] getName]]} {
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $tie_net
         }
     }
     $scan_out connect $previous
 
     lappend chain_lengths [llength $order]
-    lappend report_lines [format "chain %d: %d flops in %d columns, %.0f um between flops, head %s, tail %s" \
+    lappend report_lines [format "chain %d: %d flops in %d columns, links of %.0f um in all, head %s, tail %s" \
         $chain [llength $order] $columns [expr {$wire / $dbu}] \
         [[lindex $order 0] getName] [[lindex $order end] getName]]
 }

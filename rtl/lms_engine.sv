@@ -121,32 +121,90 @@ module lms_engine #(
 
     assign start_clear = (phase == PHASE_IDLE) && clear_pending;
     assign start_pass  = (phase == PHASE_IDLE) && !clear_pending && run && (pass_pending || in_valid);
-    assign pass_end    = (phase == PHASE_TAIL) && phase_last;
+
+    phase_t     phase_next;
+    logic [7:0] index_next;
+
+    always_comb begin
+        phase_next = phase;
+        index_next = index;
+        if (start_clear) begin
+            phase_next = PHASE_CLEAR;
+            index_next = '0;
+        end else if (start_pass) begin
+            phase_next = PHASE_MOVE;
+            index_next = '0;
+        end else if (phase != PHASE_IDLE) begin
+            if (phase_last) begin
+                index_next = '0;
+                unique case (phase)
+                    PHASE_MOVE:   phase_next = PHASE_F;
+                    PHASE_F:      phase_next = PHASE_S;
+                    PHASE_S:      phase_next = PHASE_XPRIME;
+                    PHASE_XPRIME: phase_next = PHASE_U;
+                    PHASE_U:      phase_next = PHASE_TAIL;
+                    default:      phase_next = PHASE_IDLE;
+                endcase
+            end else begin
+                index_next = index + 8'd1;
+            end
+        end
+    end
 
     always_ff @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
             phase <= PHASE_IDLE;
             index <= '0;
-        end else if (start_clear) begin
-            phase <= PHASE_CLEAR;
-            index <= '0;
-        end else if (start_pass) begin
-            phase <= PHASE_MOVE;
-            index <= '0;
-        end else if (phase != PHASE_IDLE) begin
-            if (phase_last) begin
-                index <= '0;
-                unique case (phase)
-                    PHASE_MOVE:   phase <= PHASE_F;
-                    PHASE_F:      phase <= PHASE_S;
-                    PHASE_S:      phase <= PHASE_XPRIME;
-                    PHASE_XPRIME: phase <= PHASE_U;
-                    PHASE_U:      phase <= PHASE_TAIL;
-                    default:      phase <= PHASE_IDLE;
-                endcase
-            end else begin
-                index <= index + 8'd1;
-            end
+        end else begin
+            phase <= phase_next;
+            index <= index_next;
+        end
+    end
+
+    // Wide selects, decoded from the next phase and index so that they leave flip-flops. The
+    // clear select has one copy per lane and one for the weight data, to keep each fanout
+    // near 48.
+    logic [3:0] select_clear;
+    logic [2:0] select_move;
+    logic       select_move_second;
+    logic       select_xprime;
+    logic       select_lane2_sum;
+    logic       select_y_pass;
+    logic       select_coef_stage;
+    logic       select_coef_model;
+    logic       select_coef_g;
+    logic       weight_free;
+    logic       hist_free;
+
+    always_ff @(posedge gclk or negedge rst_n) begin
+        if (!rst_n) begin
+            select_clear       <= '0;
+            select_move        <= '0;
+            select_move_second <= 1'b0;
+            select_xprime      <= 1'b0;
+            select_lane2_sum   <= 1'b0;
+            select_y_pass      <= 1'b0;
+            select_coef_stage  <= 1'b0;
+            select_coef_model  <= 1'b0;
+            select_coef_g      <= 1'b0;
+            weight_free        <= 1'b1;
+            hist_free          <= 1'b1;
+            pass_end           <= 1'b0;
+        end else begin
+            select_clear       <= {4{phase_next == PHASE_CLEAR}};
+            select_move        <= {3{(phase_next == PHASE_MOVE) && (index_next[7:1] == 7'd2)}};
+            select_move_second <= index_next[0];
+            select_xprime      <= (phase_next == PHASE_XPRIME) && ((index_next == 8'd7) || (index_next == 8'd8));
+            select_lane2_sum   <= (phase_next == PHASE_S);
+            select_y_pass      <= (phase_next == PHASE_S) && (index_next == 8'd7);
+            select_coef_stage  <= (phase_next == PHASE_S) && index_next[0];
+            select_coef_model  <= ((phase_next == PHASE_S) && !index_next[0] && (index_next != 8'd0))
+                                || ((phase_next == PHASE_XPRIME) && (index_next == 8'd0));
+            select_coef_g      <= (phase_next == PHASE_XPRIME) && (index_next == 8'd7);
+            weight_free        <= !((phase_next == PHASE_CLEAR) || (phase_next == PHASE_F)
+                                    || (phase_next == PHASE_U) || (phase_next == PHASE_TAIL));
+            hist_free          <= (phase_next == PHASE_IDLE);
+            pass_end           <= (phase_next == PHASE_TAIL) && (index_next == 8'd3);
         end
     end
 
@@ -181,7 +239,12 @@ module lms_engine #(
 
             if (start_pass) begin
                 pointer <= frame_index - 7'd1;
-                adapt_q <= adapt;
+            end
+
+            // The pass starts just before the frame boundary, so the update takes its enables
+            // in the x' phase, inside the frame in which the pass runs
+            if ((phase == PHASE_XPRIME) && (index == 8'd0)) begin
+                adapt_q <= adapt && enable;
             end
         end
     end
@@ -331,8 +394,6 @@ module lms_engine #(
     // Host slots
     logic [2:0] host_weight;
     logic [2:0] host_hist;
-    logic       weight_free;
-    logic       hist_free;
     logic       host_busy;
     logic [1:0] host_wait;
     logic       host_serve;
@@ -340,9 +401,6 @@ module lms_engine #(
 
     assign host_weight = {host_req[5], host_req[3], host_req[1]};
     assign host_hist   = {host_req[6], host_req[4], host_req[2]};
-    assign weight_free = !((phase == PHASE_CLEAR) || (phase == PHASE_F) || (phase == PHASE_U)
-                         || (phase == PHASE_TAIL));
-    assign hist_free   = (phase == PHASE_IDLE);
 
     // The request is still high in the ack cycle, so nothing is served then
     assign host_serve = !host_busy && !host_ack
@@ -372,7 +430,6 @@ module lms_engine #(
     logic [47:0] lane_hist_rdata [3];
     logic [31:0] lane_weight_rdata [3];
     logic [23:0] rounded;
-    logic [23:0] rounded_q;
 
     always_ff @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
@@ -401,9 +458,7 @@ module lms_engine #(
             if (op_weight_write != 3'b000) begin
                 bus_weight_write_addr <= op_weight_write_addr;
             end
-            if (phase == PHASE_CLEAR) begin
-                bus_weight_wdata <= '0;
-            end
+            bus_weight_wdata <= select_clear[3] ? 32'd0 : host_wdata[31:0];
 
             if (host_serve && (host_hist != 3'b000)) begin
                 bus_hist_addr    <= host_addr;
@@ -419,7 +474,6 @@ module lms_engine #(
                 if (host_we) begin
                     bus_weight_write      <= host_weight;
                     bus_weight_write_addr <= host_addr;
-                    bus_weight_wdata      <= host_wdata[31:0];
                 end else begin
                     bus_weight_read      <= host_weight;
                     bus_weight_read_addr <= host_addr;
@@ -428,32 +482,26 @@ module lms_engine #(
         end
     end
 
-    // History write data, one word per lane, with the engine sources decoded a cycle early
-    logic move_write;
-    logic xprime_write;
-
+    // History write data. A host write finds its word here in any cycle outside the engine
+    // writes, because the host holds the data until the ack.
     always_ff @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
-            move_write   <= 1'b0;
-            xprime_write <= 1'b0;
             for (int n = 0; n < 3; n++) begin
                 bus_hist_wdata[n] <= '0;
             end
         end else begin
-            move_write   <= (phase == PHASE_MOVE) && ((index == 8'd3) || (index == 8'd4));
-            xprime_write <= (phase == PHASE_XPRIME) && ((index == 8'd6) || (index == 8'd7));
             for (int n = 0; n < 3; n++) begin
-                if (phase == PHASE_CLEAR) begin
+                if (select_clear[n]) begin
                     bus_hist_wdata[n] <= '0;
-                end else if (move_write) begin
+                end else if (select_move[n]) begin
                     if (n == 0) begin
-                        bus_hist_wdata[n] <= {index[0] ? ref1 : ref0, 24'd0};
+                        bus_hist_wdata[n] <= {select_move_second ? ref1 : ref0, 24'd0};
                     end else begin
                         bus_hist_wdata[n] <= lane_hist_rdata[n-1];
                     end
-                end else if (xprime_write && (n == 0)) begin
-                    bus_hist_wdata[n] <= {24'd0, rounded_q};
-                end else if (host_serve && host_hist[n] && host_we) begin
+                end else if (select_xprime && (n == 0)) begin
+                    bus_hist_wdata[n] <= {24'd0, rounded};
+                end else begin
                     bus_hist_wdata[n] <= host_wdata;
                 end
             end
@@ -506,13 +554,11 @@ module lms_engine #(
             model_we     <= 1'b0;
             model_re     <= 1'b0;
             model_addr   <= '0;
-            model_wdata  <= '0;
         end else if (host_serve && host_req[0]) begin
             model_enable <= 1'b1;
             model_we     <= host_we;
             model_re     <= !host_we;
             model_addr   <= host_addr;
-            model_wdata  <= host_wdata[31:0];
         end else if (op_model_read) begin
             model_enable <= 1'b1;
             model_we     <= 1'b0;
@@ -522,6 +568,14 @@ module lms_engine #(
             model_enable <= 1'b0;
             model_we     <= 1'b0;
             model_re     <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge gclk or negedge rst_n) begin
+        if (!rst_n) begin
+            model_wdata <= '0;
+        end else begin
+            model_wdata <= host_wdata[31:0];
         end
     end
 
@@ -595,15 +649,14 @@ module lms_engine #(
                 bus_coef[n] <= '0;
             end
         end else begin
-            if ((phase == PHASE_S) && index[0]) begin
+            if (select_coef_stage) begin
                 coef_staging <= model_rdata[23:0];
             end
 
-            if (((phase == PHASE_S) && !index[0] && (index != 8'd0))
-                || ((phase == PHASE_XPRIME) && (index == 8'd0))) begin
+            if (select_coef_model) begin
                 bus_coef[0] <= coef_staging;
                 bus_coef[1] <= model_rdata[23:0];
-            end else if ((phase == PHASE_XPRIME) && (index == 8'd7)) begin
+            end else if (select_coef_g) begin
                 bus_coef[0] <= bus_coef[2];
                 bus_coef[1] <= bus_coef[2];
             end
@@ -722,24 +775,26 @@ module lms_engine #(
         .bist_zeros_hist   (bist_zeros[6])
     );
 
-    // Partial sums, taken and rounded every cycle. The F sum is complete for one cycle before
-    // the first S product replaces it (rounded at S index 7), and the S sums follow the last
-    // product and the extra swap (x'_1 at index 7 and x'_0 at index 8 of the x' phase). Lane 2
-    // holds its F sum through phase S, so it is left out of the x' sums.
+    // Partial sums, added every cycle and saturated after the sum register. The F sum is
+    // complete for one cycle before the first S product replaces it (taken at S index 7), and
+    // the S sums follow the last product and the extra swap (x'_1 at index 7 and x'_0 at index
+    // 8 of the x' phase). Lane 2 holds its F sum through phase S, so it is left out of the x'
+    // sums.
     logic [55:0] sum_input [3];
     logic [57:0] sum_total;
+    logic [34:0] sum_q;
 
     always_ff @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
             for (int n = 0; n < 3; n++) begin
                 sum_input[n] <= '0;
             end
-            rounded_q <= '0;
+            sum_q <= '0;
         end else begin
             sum_input[0] <= lane_partial[0];
             sum_input[1] <= lane_partial[1];
-            sum_input[2] <= (phase == PHASE_S) ? lane_partial[2] : 56'd0;
-            rounded_q    <= rounded;
+            sum_input[2] <= select_lane2_sum ? lane_partial[2] : 56'd0;
+            sum_q        <= sum_total[57:23];
         end
     end
 
@@ -768,80 +823,96 @@ module lms_engine #(
     );
 
     always_comb begin
-        if (sum_total[57:46] == {12{sum_total[46]}}) begin
-            rounded = sum_total[46:23];
+        if (sum_q[34:23] == {12{sum_q[23]}}) begin
+            rounded = sum_q[23:0];
         end else begin
-            rounded = {sum_total[57], {23{~sum_total[57]}}};
+            rounded = {sum_q[34], {23{~sum_q[34]}}};
         end
     end
 
-    // y of the last completed pass, scaled by gl one gl bit per cycle after every change
+    // Ramp gain. After every pass we form y * gl for both possible steps of gl, most
+    // significant gl bit first, so the load only picks one of them
     logic [23:0] y_pass;
     logic [23:0] y_result;
+    logic        y_fresh;
     logic [6:0]  gl;
-    logic        scale_start;
-    logic [2:0]  scale_count;
-    logic [5:0]  scale_bits;
-    logic [24:0] scale_acc;
-    logic [24:0] scale_sum;
-    logic [23:0] y_scaled;
+    logic [6:0]  gl_up;
+    logic [6:0]  gl_down;
+    logic [3:0]  scale_count;
+    logic        scale_switch;
+    logic [6:0]  scale_bits;
+    logic [29:0] product;
+    logic [29:0] product_sum;
+    logic [23:0] y_up;
+
+    assign gl_up   = gl + {6'd0, !gl[6]};
+    assign gl_down = gl - {6'd0, gl != 7'd0};
 
     lms_adder #(
-        .WIDTH (25)
+        .WIDTH (30)
     ) u_scale_adder (
-        .a        (scale_acc),
-        .b        (scale_bits[0] ? {y_result[23], y_result} : 25'd0),
+        .a        ({product[28:0], 1'b0}),
+        .b        (scale_bits[6] ? {{6{y_result[23]}}, y_result} : 30'd0),
         .carry_in (1'b0),
-        .sum      (scale_sum)
+        .sum      (product_sum)
     );
-    assign y_scaled  = gl[6] ? y_result : scale_acc[23:0];
 
     always_ff @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
-            y_pass      <= '0;
-            y_result    <= '0;
-            scale_start <= 1'b0;
-            scale_count <= '0;
-            scale_bits  <= '0;
-            scale_acc   <= '0;
+            y_pass       <= '0;
+            y_result     <= '0;
+            y_fresh      <= 1'b0;
+            scale_count  <= '0;
+            scale_switch <= 1'b0;
+            scale_bits   <= '0;
+            product      <= '0;
+            y_up         <= '0;
         end else begin
-            if ((phase == PHASE_S) && (index == 8'd7)) begin
-                y_pass <= rounded_q;
+            if (select_y_pass) begin
+                y_pass <= rounded;
             end
 
-            if (start_clear) begin
-                y_result <= '0;
-            end else if (pass_end) begin
+            if (pass_end) begin
                 y_result <= y_pass;
             end
 
-            scale_start <= start_clear || pass_end || lms_load;
-            if (scale_start) begin
-                scale_count <= 3'd6;
-                scale_bits  <= gl[5:0];
-                scale_acc   <= '0;
-            end else if (scale_count != 3'd0) begin
-                scale_count <= scale_count - 3'd1;
-                scale_bits  <= scale_bits >> 1;
-                scale_acc   <= {scale_sum[24], scale_sum[24:1]};
+            if (start_clear || lms_load) begin
+                y_fresh <= 1'b0;
+            end else if (pass_end) begin
+                y_fresh <= 1'b1;
+            end
+
+            scale_switch <= (scale_count == 4'd9);
+            if (pass_end) begin
+                scale_count <= 4'd14;
+                scale_bits  <= gl_up;
+                product     <= '0;
+            end else if (scale_switch) begin
+                y_up        <= product_sum[29:6];
+                scale_count <= scale_count - 4'd1;
+                scale_bits  <= gl_down;
+                product     <= '0;
+            end else if (scale_count != 4'd0) begin
+                scale_count <= scale_count - 4'd1;
+                scale_bits  <= scale_bits << 1;
+                product     <= product_sum;
             end
         end
     end
 
-    // Adaptive output register and ramp gain
+    // Adaptive output register
     always_ff @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
             y  <= '0;
             gl <= '0;
-        end else if (lms_load) begin
-            y <= run ? y_scaled : 24'd0;
+        end else if (lms_load && y_fresh) begin
             if (run && enable) begin
-                gl <= gl + {6'd0, gl != 7'd64};
+                y  <= y_up;
+                gl <= gl_up;
             end else begin
-                gl <= gl - {6'd0, gl != 7'd0};
+                y  <= product[29:6];
+                gl <= gl_down;
             end
-        end else if (!run) begin
-            y <= '0;
         end
     end
 
@@ -894,15 +965,15 @@ module lms_engine #(
             weights_kept <= 1'b0;
         end else if (bist_en) begin
             weights_kept <= 1'b0;
-        end else if ((host_serve && (host_weight != 3'b000) && host_we) || (pass_end && adapt_q)) begin
+        end else if ((host_serve && (host_weight != 3'b000) && host_we) || pass_end) begin
             weights_kept <= 1'b1;
         end
     end
 
     // Clock gate request
     assign active = run || run_q || clear_pending || pass_pending || (phase != PHASE_IDLE)
-                  || host_busy || host_ack || (host_req != 7'd0) || !quiet || scale_start
-                  || (scale_count != 3'd0) || (g_count != 5'd0) || g_ready || bist_en;
+                  || host_busy || host_ack || (host_req != 7'd0) || !quiet
+                  || (scale_count != 4'd0) || (g_count != 5'd0) || g_ready || bist_en;
 
     // Protocol assumptions that the pass schedule rests on
     a_host_one_hot: assert property (@(posedge clk) disable iff (!rst_n)
@@ -912,6 +983,9 @@ module lms_engine #(
         !timing || (elapsed < 11'd1440));
 
     a_scaled_before_load: assert property (@(posedge clk) disable iff (!rst_n)
-        !lms_load || (!scale_start && (scale_count == 3'd0)));
+        !lms_load || (scale_count == 4'd0));
+
+    a_quiet_output: assert property (@(posedge clk) disable iff (!rst_n)
+        !quiet || (y == 24'd0));
 
 endmodule

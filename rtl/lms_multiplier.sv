@@ -12,9 +12,12 @@ module lms_multiplier (
 );
 
     logic [24:0] digits;
-    logic [11:0] one;
-    logic [11:0] two;
-    logic [11:0] negative;
+
+    // The digit selects are kept as nets of their own, because logic optimization would
+    // otherwise fold the encoding into every row and load each multiplier bit with 25 gates
+    (* keep *) logic [11:0] one;
+    (* keep *) logic [11:0] two;
+    (* keep *) logic [11:0] negative;
     logic [24:0] selected [12];
     logic [24:0] partial [12];
     logic [47:0] rows [13];

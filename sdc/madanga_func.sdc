@@ -43,8 +43,11 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Mode
-# scan_en is low outside scan shift.
-set_case_analysis 0 [get_ports scan_en]
+# scan_en is low outside scan shift. The flow reads this file with scan_en left free, so that
+# the enable net is buffered and the shift paths get hold repair; sign-off holds it in each mode.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 # test_mode is the TAP's SCAN_MODE enable, low outside scan.
 set_case_analysis 0 [register_output u_core.u_tap.test_mode*]
 # bist_on gives BIST_EN outside test_mode, low in function and high in memory BIST.

@@ -1,4 +1,5 @@
-// Four-state check: with the JTAG pins floating, every control output is known after rst_n
+// Four-state check: with the JTAG pins floating, every control output is known after rst_n,
+// and TDO is released once trst_n is pulled low
 `timescale 1ns/1ps
 module four_state_tb;
 
@@ -13,7 +14,7 @@ module four_state_tb;
     wire        irq;
     wire        tdo;
     wire  [3:0] scan_out;
-    wire        trst_n;
+    logic       trst_n = 1'bz;
     wire        tck;
     wire        tms;
     wire        tdi;
@@ -59,12 +60,9 @@ module four_state_tb;
     initial begin
         unknown = 0;
         skip_reset = $test$plusargs("skip_reset");
-        rst_n = 1'b0;
-        repeat (4) @(posedge clk);
-        if (skip_reset) begin
-            rst_n = 1'bx;
-        end
-        repeat (12) @(posedge clk);
+        // A run with +skip_reset never asserts rst_n, to see the check fail
+        rst_n = skip_reset ? 1'b1 : 1'b0;
+        repeat (16) @(posedge clk);
         rst_n = 1'b1;
 
         // Two full frames after the release
@@ -77,7 +75,18 @@ module four_state_tb;
                 probe("amp_dat", amp_dat, 1'b0);
                 probe("irq", irq, 1'b0);
                 probe("spi_miso", spi_miso, 1'b1);
-                probe("tdo", tdo, 1'b1);
+                // With trst_n floating the TAP state is unknown, and only the board's pull-down
+                // on trst_n (second frame) defines TDO
+                if (cycle >= 1440 + 8) begin
+                    probe("tdo", tdo, 1'b1);
+                    if (tdo !== 1'bz) begin
+                        $display("DRIVEN tdo = %b with trst_n low at %0t", tdo, $time);
+                        unknown = unknown + 1;
+                    end
+                end
+                if (cycle == 1440) begin
+                    trst_n = 1'b0;
+                end
                 probe("test_mode", dut.u_core.test_mode, 1'b0);
                 probe("bist_en", dut.u_core.bist_en, 1'b0);
                 probe("anc_run", dut.u_core.anc_run, 1'b0);
