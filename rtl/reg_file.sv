@@ -70,6 +70,7 @@ module reg_file (
 
     logic       ctrl_anc_en;
     logic       ctrl_lms_en;
+    logic       ctrl_adapt_en;
     logic [4:0] irq_status;
     logic [4:0] irq_events;
     logic       bank_active_last;
@@ -203,7 +204,7 @@ module reg_file (
             if (reg_rd) begin
                 case (reg_addr)
                     ADDR_CHIP_ID:         reg_rdata <= CHIP_ID;
-                    ADDR_CTRL:            reg_rdata <= {29'd0, adapt_enable, ctrl_lms_en, ctrl_anc_en};
+                    ADDR_CTRL:            reg_rdata <= {29'd0, ctrl_adapt_en, ctrl_lms_en, ctrl_anc_en};
                     ADDR_STATUS:          reg_rdata <= {23'd0, overload, mbist_active, weights_kept,
                                                         mem_ready, mem_busy, bank_pending,
                                                         bank_active, lms_run, anc_run};
@@ -241,13 +242,13 @@ module reg_file (
         if (!rst_n) begin
             ctrl_anc_en  <= 1'b0;
             ctrl_lms_en  <= 1'b0;
-            adapt_enable <= 1'b0;
+            ctrl_adapt_en <= 1'b0;
             bank_select  <= 1'b0;
         end else begin
             if (write_ctrl) begin
                 ctrl_anc_en  <= reg_wdata[0];
                 ctrl_lms_en  <= reg_wdata[1];
-                adapt_enable <= reg_wdata[2];
+                ctrl_adapt_en <= reg_wdata[2];
             end
             if (write_bank_select && !bank_pending && !host_req[0]) begin
                 bank_select <= reg_wdata[0];
@@ -287,9 +288,10 @@ module reg_file (
 
     // Engine run control
     logic anc_next;
+    logic lms_wanted;
 
     assign anc_enable   = ctrl_anc_en & !mbist_stop;
-    assign lms_enable   = ctrl_lms_en & ctrl_anc_en & !mbist_stop;
+    assign lms_wanted   = ctrl_lms_en & ctrl_anc_en & !mbist_stop;
     assign engines_idle = !anc_run & !lms_run & !mem_busy;
 
     always_comb begin
@@ -301,15 +303,27 @@ module reg_file (
         end
     end
 
+    // The FxLMS engine takes LMS_EN and ADAPT_EN at frame boundaries only, so a pass sees one
+    // value however the CTRL write falls in the frame.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lms_enable   <= 1'b0;
+            adapt_enable <= 1'b0;
+        end else if (frame_end) begin
+            lms_enable   <= lms_wanted;
+            adapt_enable <= ctrl_adapt_en;
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             anc_run <= 1'b0;
             lms_run <= 1'b0;
         end else if (frame_end) begin
             anc_run <= anc_next;
-            if (!lms_run && lms_enable && anc_next) begin
+            if (!lms_run && lms_wanted && anc_next) begin
                 lms_run <= 1'b1;
-            end else if (lms_run && !lms_enable && lms_quiet) begin
+            end else if (lms_run && !lms_wanted && lms_quiet) begin
                 lms_run <= 1'b0;
             end
         end
