@@ -1,6 +1,11 @@
 include = "signoff/madanga.limits.toml"
 design = "design.json"
 
+# The power check runs the full-load workload; -D workload=test=fixed or test=idle gives the
+# other two workloads of the power targets
+[vars]
+workload = "test=workload"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/madanga/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/madanga/base/6_final.odb"
@@ -128,7 +133,7 @@ reason = "scan flops are swapped in after the floorplan and stitched into four c
 # VDD and five VSS pads, and sign-off feeds a net with pads at its pad pins, so no other feed
 # points are listed.
 [power]
-workload = "test=workload"
+workload = "$workload"
 
 # Crossings. Every synchronizer is an rtl/sync_2ff.sv instance, and every multi-bit crossing is
 # held data taken once after a synchronized toggle.
