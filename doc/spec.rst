@@ -575,3 +575,482 @@ Logic starts from that register, so read data are available two cycles after the
 At the slow corner the inputs need 0.92 to 0.97 ns of hold on the address and 1.03 to 1.05 ns
 on data and mask, which clock-to-Q does not cover, so the flow adds delay cells there.
 The DLY pins are tied high, as the datasheet requires.
+
+Floorplan
+---------
+
+The die is a square of 2,368 um with 56 pads round a square core of 1,648.32 x 1,648.08 um
+(3,434 sites of 0.48 um by 436 rows of 3.78 um).
+The core's lower left corner lies at (360, 359.1) in die coordinates.
+Positions below are core coordinates unless they are marked as die coordinates.
+
+Core and die size
+~~~~~~~~~~~~~~~~~
+
+We size the core from the area at the start of placement, which is the synthesized netlist
+after the floorplan stage has removed the synthesis buffers and swapped every register for its
+scan twin.
+Repair and the clock tree add area later, and a core sized after them would start too empty
+(Design review, case R8).
+In the placement run the start area is 813,520 um\ :sup:`2` of standard cells and
+600,324 um\ :sup:`2` of SRAMs.
+At 52% this asks for 2,718,930 um\ :sup:`2`, a square of 1,648.9 um, and the nearest site and
+row counts give 2,716,563 um\ :sup:`2`, so utilization starts at 52.05%.
+The die adds 360 um on each side: 40 um between the core and the pads for the core ring, 180 um
+of pad, a 70 um bond pad and 70 um to the seal ring.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Plan
+     - Placement run
+   * - logic cells (without synthesis buffers, pads and SRAMs)
+     - about 32,000
+     - 43,755
+   * - standard-cell area at the start of placement, with scan flops
+     - about 600,000 um\ :sup:`2`
+     - 813,520 um\ :sup:`2`
+   * - core side at 52%
+     - about 1,520 um
+     - 1,648.32 x 1,648.08 um
+   * - die side
+     - about 2,240 um
+     - 2,368 um
+   * - utilization after placement
+     -
+     - 53.5%
+
+The core is larger than planned because synthesis gives 37% more logic cells than the unit
+estimates.
+Registers alone take 370,453 um\ :sup:`2` of the synthesized area (7,562 registers), and the
+biquad engine (2,491 registers, 1,920 of them section states) and the FIR (1,294) hold half of
+them.
+The lane count stays at 3, so the SRAMs and their placement are those of the plan.
+
+Pad ring
+~~~~~~~~
+
+Each side has 1,728 um between its corner cells, and a pad is 80 um wide.
+The longest row, the south side with 17 pads, takes 1,360 um, and I/O fillers close the rest.
+Pads are placed by instance name in the order below (west and east from south to north, north
+and south from west to east).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Pads in order
+     - Count
+   * - West
+     - ``clk``, IOVSS, IOVDD, ``mic_clk_fb``, ``mic_dat_fb``, VSS, VDD, IOVSS, IOVDD,
+       ``mic_clk_ff``, ``mic_dat_ff0``, ``mic_dat_ff1``, IOVSS, IOVDD
+     - 14
+   * - North
+     - IOVDD, IOVSS, ``spi_cs_n``, ``spi_sclk``, ``spi_mosi``, ``spi_miso``, VDD, VSS, ``irq``,
+       IOVDD, IOVSS, IOVDD, IOVSS, IOVDD, IOVSS
+     - 15
+   * - East
+     - IOVSS, IOVDD, VSS, VDD, VSS, VDD, IOVSS, IOVDD, ``amp_clk``, ``amp_dat``
+     - 10
+   * - South
+     - ``trst_n``, ``tck``, ``tms``, ``tdi``, ``tdo``, ``rst_n``, VDD, VSS, ``scan_en``,
+       ``scan_in[0]`` to ``scan_in[3]``, ``scan_out[0]`` to ``scan_out[3]``
+     - 17
+
+There are 28 signal pads, five core VDD and five core VSS pads (at least one pair per side, and
+the second east pair beside the lanes) and 18 I/O supply pads.
+
+SRAM placement
+~~~~~~~~~~~~~~
+
+The data flow runs from west to east, so the three FxLMS lanes form a stack in the east half,
+and the coefficient and model banks sit in the west half near the logic that reads them.
+The flow finds each SRAM by instance name and places it on the site and row grid, so that the
+rows beside every SRAM stay whole.
+
+.. code-block:: text
+
+   y (um)                        x 885.12  945.12                           1648.32
+   1648 +------------------------------------------------------------------------+
+        |  u_spi, u_regs                  |        u_out          (amp pads)     |
+   1362 |  +----------------+             |  W0 weight bank  R0                  |
+        |  | coefficient R0 |             c  lane 0 channel                      |
+   1289 |  +----------------+             o  H0 history bank MX                  |
+        |  u_bq, u_pdm_*, u_fir  +--------r                                      |
+    922 |                        | model  r  W1 / lane 1 channel / H1            |
+        |  u_lms controller      +--------i                                      |
+        |                                 d  W2 / lane 2 channel / H2            |
+      0 +------------------------------------------------------------------------+
+          clk pad at the south end of the west side, TAP pads on the south side
+
+.. list-table:: SRAM positions (lower left corner)
+   :header-rows: 1
+
+   * - Instance (``u_core.`` ... ``.u_macro``)
+     - Orientation
+     - x (um)
+     - y (um)
+   * - ``u_lms.u_lane_2.u_hist_ram``
+     - MX (pins up)
+     - 1,051.68
+     - 0.00
+   * - ``u_lms.u_lane_2.u_weight_ram``
+     - R0 (pins down)
+     - 945.12
+     - 302.40
+   * - ``u_lms.u_lane_1.u_hist_ram``
+     - MX
+     - 1,051.68
+     - 461.16
+   * - ``u_lms.u_lane_1.u_weight_ram``
+     - R0
+     - 945.12
+     - 763.56
+   * - ``u_lms.u_lane_0.u_hist_ram``
+     - MX
+     - 1,051.68
+     - 922.32
+   * - ``u_lms.u_lane_0.u_weight_ram``
+     - R0
+     - 945.12
+     - 1,224.72
+   * - ``u_lms.u_smodel_ram``
+     - R0
+     - 468.48
+     - 922.32
+   * - ``u_bq.u_coef_ram``
+     - R0
+     - 234.24
+     - 1,288.98
+
+Every lane bank is flush with the core's east edge to within a site, and lane 2 stands on the
+south edge.
+Each lane is a horizontal band with its history bank at the bottom (MX, pins facing up), the
+lane channel above it, and its weight bank on top (R0, pins facing down), so both banks face
+the lane logic in the channel.
+The channel is planned at 180 um and the gap between bands at 20 um, and both are rounded up to
+the row grid, because the SRAM heights are not whole rows.
+That gives channels of 183.6 um and gaps of 21.8 um:
+
+.. code-block:: text
+
+   band   = 118.78 (history) + 183.62 (channel) + 136.97 (weight) = 439.37 um
+   stack  = 3 x 439.37 + 2 x 21.79                                = 1,361.69 um
+   free   = 1,648.08 - 1,361.69                                   = 286.39 um above the stack
+
+The plan had a stack of 1,348 um and about 170 um above it.
+The larger core leaves 286 um for the output stage, and the flow stops if less than 150 um
+remain.
+
+The model bank stands west of the corridor, level with lane 0's history bank, and faces down
+onto the FxLMS controller, which feeds lanes 0 and 1.
+Its east edge (885.12) is the corridor's west edge.
+The coefficient bank is centred in the west half with its top 240 um below the core's north
+edge, which leaves room above it for the SPI slave and the registers.
+It faces down onto the biquad engine, and 248 um separate it from the model bank.
+
+Corridor and blockages
+~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAMs block Metal1 to Metal4, and Metal4 is the only vertical signal layer (Metal5 runs
+horizontally), so no signal can cross the lane stack from north to south.
+That traffic goes through a corridor 60 um wide between the stack and the west half, from x
+885.12 to 945.12 and from the south edge to the top of the stack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Blockage
+     - Area (um)
+     - Kind
+     - Purpose
+   * - corridor
+     - x 885.12 to 945.12, y 0 to 1,361.69
+     - soft
+     - keeps the north-south route past the stack mostly free of cells
+   * - channel mouths, one per lane
+     - x 945.12 to 975.12, over the channel's height
+     - soft
+     - keeps logic out where the lane traffic turns in from the corridor
+   * - band gaps, two
+     - x 945.12 to the core's east edge, over the gap's height
+     - hard
+     - the gaps carry only supply straps
+   * - SRAM keep-out
+     - 5 um round every SRAM
+     - rows cut
+     - no cell abuts a macro
+
+IHP SG13G2 needs no tap cells.
+Signals are routed on Metal2 to Metal5, Metal1 holds the cells' pins and rails, and TopMetal1
+and TopMetal2 carry power only.
+
+Clock tree
+----------
+
+CLK enters at the ``clk`` pad, the southmost pad of the west side (die y 400), which lies 41 um
+above the core's lower left corner.
+The plan builds the tree in three levels.
+A placed and buffered trunk with double width and spacing runs on Metal5 and Metal4 from the
+pad to a tap near the centroid of the sinks.
+The engine-level clock gates hang from that tap, and CTS builds a balanced tree below each of
+them, with at most 8 sinks per driver.
+
+.. list-table:: Engine-level clock gates
+   :header-rows: 1
+
+   * - Gate
+     - Sinks on its output in the placement run
+   * - ``u_bq.u_gate``
+     - 548 registers, 40 section-state gates (48 registers each), 2 SRAM clock pins
+   * - ``u_fir.u_gate``
+     - 1,268 registers
+   * - ``u_lms.u_gate``
+     - 862 registers, 2 SRAM clock pins
+   * - ``u_lms.u_lane_N.u_gate`` (N = 0, 1, 2)
+     - 430 registers and 6 SRAM clock pins each
+   * - ``u_out.u_gate``
+     - 417 registers
+   * - ``u_regs.u_clock_gate``
+     - 210 registers
+   * - ``u_mbist.u_clock_gate``
+     - 41 registers
+
+The CICs run whenever the chip is out of reset, so their phase gates (four per CIC, for the low
+and high parts of the integrators and the comb) hang from the trunk, together with the time
+base, the SPI, the TAP and the ungated registers of each unit.
+The 61 gates are all ``sg13g2_slgcp_1`` cells behind ``clock_gate`` wrappers, and ``scan_en``
+opens every one of them under ``test_mode``.
+
+The placement run has 7,562 registers and 22 SRAM clock pins (the functional and the BIST clock
+pin of every port).
+Their centroid lies at die (987, 1,187), in the west half and about 260 um west of the
+corridor, because the biquad engine and the FIR sit there.
+The plan expected it at the west edge of the lane stack.
+The tap position is therefore taken from the placed sinks in the clock-tree stage, and the
+trunk from the pad to the centroid is about 1,450 um long (Manhattan).
+
+.. list-table:: Insertion budget at the slow corner
+   :header-rows: 1
+
+   * - Part
+     - Budget (ns)
+   * - pad (``sg13g2_IOPadIn``, rising edge)
+     - 0.3
+   * - trunk
+     - 1.2
+   * - engine-level gate
+     - 0.3
+   * - local tree
+     - 0.8
+   * - total (limit 3.5)
+     - 2.6
+
+The plan counted 0.2 ns for the pad.
+In the placement run the same pad cell rises in 0.26 ns on ``rst_n``, so we count 0.3 ns.
+Skew must stay within 0.6 ns over all sinks, and the SRAM clock pins are balanced with the
+registers, because the wrapper registers beside each macro take its output in the next cycle.
+
+Measured figures are in the run records.
+
+Power grid
+----------
+
+The core supply enters through the five VDD and five VSS pads and spreads over a ring, a mesh
+and the cell rails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layers
+     - Width (um)
+     - Pitch and placement
+   * - core ring
+     - TopMetal1 (east and west sides), TopMetal2 (north and south sides)
+     - 12
+     - VDD and VSS 5 um apart, 5 um outside the core, joined to the ten core pads
+   * - mesh
+     - TopMetal1 (vertical) and TopMetal2 (horizontal)
+     - 4
+     - 75.6 um pitch per net (20 rows), VDD and VSS alternating 37.8 um apart, 22 straps of each
+       net on each layer, ends on the ring
+   * - rails
+     - Metal1
+     - 0.44
+     - on every row, with via stacks up to each TopMetal1 strap
+   * - SRAM straps
+     - Metal5
+     - 2
+     - 20 um pitch per net over every SRAM (5 um halo), with vias up to TopMetal1
+
+The ring takes 34 um of the 40 um between the core and the pads.
+Each SRAM has its supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) on vertical Metal4, with
+``VDD!`` and ``VDDARRAY!`` each over part of the height and ``VSS!`` over all of it.
+The horizontal Metal5 straps cross every one of these pins and carry them up to the
+TopMetal1 mesh, which gives 51 straps of each net over the eight banks.
+
+TopMetal2 spacing
+~~~~~~~~~~~~~~~~~
+
+The kit requires 5 um between TopMetal2 lines where one of them is wider than 5 um and they run
+side by side for more than 50 um (TM2.bR).
+The mesh straps are 4 um wide, so the rule never binds between two straps.
+The ring's 12 um TopMetal2 lines stand exactly 5 um apart, which meets the rule with no margin,
+and the nearest parallel mesh strap lies 12.1 um inside the inner ring line.
+The pad connections add short TopMetal2 lines of 8.3 to 20 um width between the pads and the
+ring.
+Only a check of the GDS can judge them, and none has run yet.
+
+IR-drop budget
+~~~~~~~~~~~~~~
+
+The static drop must stay within 2% per rail at 1.25 times full-load power, which is 24 mV at
+1.2 V.
+Full-load power is not known yet, so the grid is sized for 60 mW at 1.2 V, which is 50 mA, or
+62.5 mA per rail at 1.25 times.
+
+.. list-table:: Hand calculation, not a tool run
+   :header-rows: 1
+
+   * - Part
+     - Drop (mV)
+   * - ring, between the two neighbouring core pads farthest apart on it (1,680 um)
+     - about 6
+   * - mesh
+     - about 2
+   * - Metal1 rails between straps
+     - under 0.1
+   * - total, against 24
+     - about 8
+
+The margin of about three times leaves room for a full load above 60 mW, and the sign-off drop
+check on the routed layout decides.
+Sign-off judges the drop at the simulated full-load power, so its limit there is
+2% / 1.25 = 1.6%.
+
+Power
+-----
+
+Power is judged on three workloads of the top-level testbench, each with its own activity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Bench run
+     - What runs
+   * - full load
+     - ``+test=workload``
+     - full adaptation on broadband noise at all three microphones
+   * - fixed filters
+     - ``+test=fixed``
+     - CICs, biquad engine, FIR and output stage, with the FxLMS engine's clock gates closed
+       and its SRAMs disabled
+   * - idle
+     - ``+test=idle``
+     - CICs, SPI and TAP only, with the output stage stopped and ``amp_clk`` held low
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ratio
+     - Limit
+   * - idle standard-cell power / full-load standard-cell power
+     - at most 15%
+   * - fixed-filter power of cells and SRAMs / full-load power of cells and SRAMs
+     - at most 60%
+
+The clock tree is most of the idle power, which is why the engine-level gates sit at the root
+of each engine's tree.
+SRAM power comes from the kit's Liberty views of the macros, so every figure that includes the
+SRAMs is an estimate.
+Measured figures are in the run records.
+
+Timing budgets
+--------------
+
+Every mode is timed at the slow corner for setup and at the slow and fast corners for hold,
+with 0.22 ns of setup and 0.05 ns of hold uncertainty and a 5% derate on cells and wires.
+Every pad sees an ``sg13g2_buf_4`` driver and a 5 pF load.
+The modes are those of the section "Modes and engine control".
+Memory BIST reads the function constraints with BIST_EN held high.
+Scan shift has its own 40 ns clock, and the tester drives and strobes every pin but the TAP
+10 ns in and out against CLK.
+
+.. list-table:: Interfaces in function mode
+   :header-rows: 1
+   :widths: 14 16 35 35
+
+   * - Interface
+     - Budget
+     - How it is timed
+     - Why the exception holds
+   * - ``mic_dat_*``
+     - 130 ns after the microphone clock at its pin
+     - against the generated clocks ``mic_clk_ff`` and ``mic_clk_fb`` (CLK / 45 on their output
+       ports), multicycle setup 20 and hold 19 into the ``mic_bit`` capture registers
+     - the capture registers load only at ``bit_phase`` = 19, which the assertions
+       ``mic_ff_capture`` and ``mic_fb_capture`` in ``clk_reset`` check
+   * - ``amp_dat``
+     - 150 ns before ``amp_clk`` rises
+     - against the generated clock ``amp_clk``, multicycle setup 37 and hold 44
+     - the bit is launched only at ``bit_phase`` = 7 (assertion ``amp_dat_launch``) and holds
+       until 8 periods after the capturing edge
+   * - ``spi_cs_n``, ``spi_mosi``
+     - 20 ns in
+     - against SCLK rising at the pin
+     -
+   * - ``spi_miso``
+     - 25 ns out
+     - against SCLK rising at the pin, captured by the host one period after launch
+     -
+   * - ``tms``, ``tdi``
+     - 40 ns in
+     - against TCK rising at the pin
+     -
+   * - ``tdo``
+     - 40 ns out
+     - launched on TCK falling, against the next TCK rise
+     -
+   * - ``irq``
+     - 7.2 ns
+     - ``set_max_delay`` without clock latency, no hold check
+     - the host reads ``irq`` without a clock
+   * - ``rst_n``, ``trst_n``
+     - 7.2 ns to every clear pin
+     - ``set_max_delay`` without clock latency, no hold check
+     - both resets are asynchronous, and their release is synchronized where a clock domain
+       needs it
+   * - SCLK to CLK and back
+     - 7.2 ns
+     - ``set_max_delay`` without clock latency, no hold check
+     - request and acknowledge toggles pass ``sync_2ff`` synchronizers, and the held address,
+       write data and read data are taken only after them
+   * - TCK to CLK and back
+     - 7.2 ns
+     - ``set_max_delay`` without clock latency, no hold check
+     - the MBIST start request and DONE pass synchronizers, and the fail bits are taken only
+       behind the synchronized DONE
+   * - SPI post-reset block
+     -
+     - recovery and removal not checked on ``u_spi.frame_blocked`` and
+       ``u_spi.u_reset_seen_sync``
+     - their inputs equal the reset value at every release except at the synchronizer's first
+       stage, and a bound from SCLK would count the 20 ns input budget of ``spi_cs_n``
+   * - ``scan_in``, ``scan_out``
+     - 10 ns in and out
+     - cut by false paths
+     - the scan ports are used only in scan shift, which is timed in its own mode
+
+Note that the multicycle paths on ``mic_dat_*`` rest on the capture phase given in the section
+"Clocks and time base", so every microphone must be strapped to launch on the rising edge.
+
+The MISO release is combinational from ``spi_cs_n``, because MISO must float whenever
+``spi_cs_n`` is high.
+That path is timed as 20 ns in plus 25 ns out in one 50 ns SCLK period, which leaves about
+4.8 ns for two pads and one gate, and the placement run misses it by 0.55 ns.
+
+Scan capture (``test_mode`` high, ``scan_en`` low) is none of the three modes above, so it gets
+its own setup and hold run at 25 MHz with no crossing exceptions (Design review, case S5).
