@@ -86,8 +86,10 @@ Resets
      - the SPI frame logic (bit counter, shift registers, MISO enable)
      - 50 ns
 
-The CLK-domain reset release passes two synchronizer stages, so registers leave reset on the
-second or third CLK edge after ``rst_n`` rises, and ``frame_cnt`` is 0 in the first cycle after.
+The CLK-domain reset release passes two synchronizer stages, so the time base leaves reset on
+the second or third CLK edge after ``rst_n`` rises, with ``frame_cnt`` 0 in the first cycle
+after, and every other CLK-domain register leaves it one edge later through its unit's own
+release register.
 While ``rst_n`` is low no SPI transfer is accepted and MISO is not driven.
 If ``spi_cs_n`` is low while ``rst_n`` is low, the rest of that frame is ignored after the
 release: the SPI accepts frames again only after ``spi_cs_n`` has been high for at least 50 ns.

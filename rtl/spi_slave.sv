@@ -177,4 +177,7 @@ module spi_slave (
         end
     end
 
+    // The SDC cuts the falling CS_N to MISO arc, which rests on this
+    a_enable_low_at_select: assert property (@(negedge cs_n) disable iff (test_mode) !miso_drive);
+
 endmodule

@@ -85,6 +85,10 @@ set_input_delay -clock sclk -max 20.0 [get_ports {spi_cs_n spi_mosi}]
 set_input_delay -clock sclk -min 0.0 [get_ports {spi_cs_n spi_mosi}]
 set_output_delay -clock sclk -max 25.0 [get_ports spi_miso]
 set_output_delay -clock sclk -min 0.0 [get_ports spi_miso]
+# MISO's pad enable is its SCLK register and not CS_N. While CS_N is high that register is held in
+# reset, so a falling CS_N meets a low register and cannot turn the pad on; only the rising CS_N
+# (the release of MISO) is a real arc. An assertion in spi_slave checks the register is low then.
+set_false_path -fall_from [get_ports spi_cs_n] -to [get_ports spi_miso]
 
 # TAP, against TCK at its pin
 set_input_delay -clock tck -max 40.0 [get_ports {tms tdi}]
