@@ -110,6 +110,39 @@ def secondary_path_model():
     return words
 
 
+def references(mic_bits, start_frame, passes):
+    """ref0 and ref1 of the passes from start_frame on, as the FIR and the DC blockers give them."""
+    cic = [model.cic_decimate(mic_bits[:, channel]) for channel in range(2)]
+    decimators = [model.Decimator() for _ in range(2)]
+    refs = np.zeros((2, passes), dtype=np.int64)
+    for k in range(4 * start_frame, 4 * (start_frame + passes)):
+        for channel in range(2):
+            decimators[channel].push(int(cic[channel][k]))
+        if k % 4 == 3:
+            for channel in range(2):
+                refs[channel, k // 4 - start_frame] = decimators[channel].output()
+    return refs
+
+
+def with_carry_term(words, refs, wanted=2, limit=4096):
+    """Put a small direct term at tap 0 (zero in the path itself) so that at least two x' sums,
+    before the shift by 23, hold ones in every bit from 10 to 22. Random data give such a sum
+    about once in 8,000, and only such a sum carries through bits 10 to 22 into the rounding
+    point of the adder that forms x'."""
+    taps = np.array([model.signed(word, 24) for word in words], dtype=np.int64)
+    if taps[0] != 0:
+        raise ValueError("tap 0 of the secondary-path model is in use")
+    passes = refs.shape[1]
+    sums = [np.convolve(refs[r], taps)[:passes] + (1 << 22) for r in range(2)]
+    for magnitude in range(limit + 1):
+        for term in sorted({magnitude, -magnitude}):
+            hits = sum(int(np.count_nonzero(((total + term * refs[r]) >> 10) & 0x1FFF == 0x1FFF))
+                       for r, total in enumerate(sums))
+            if hits >= wanted:
+                return [term & 0xFFFFFF] + list(words[1:]), term, hits
+    raise ValueError("no direct term up to %d gives %d long carries" % (limit, wanted))
+
+
 # Microphone signals
 
 def coloured_noise(rng, slots, corner, rms):
@@ -139,8 +172,11 @@ def microphones(ff0, ff1, fb):
 # Cases
 
 def workload():
-    f0, f1 = 180, 230
-    frames = f1 + 60
+    # Lane 2 holds delays 256 to 383, so it sees data only after 256 passes. We adapt for 420
+    # passes so that every lane's history is full and its weights have moved.
+    f0, f1 = 180, 600
+    amp_frames = f1 - f0 + 20
+    frames = f0 + amp_frames + 10
     slots = 32 * frames
     rng = np.random.default_rng(1001)
     source_a = coloured_noise(rng, slots, 4000, 0.25)
@@ -148,10 +184,12 @@ def workload():
     primary = (0.45 * delayed(source_a, 30) - 0.15 * delayed(source_a, 95)
                + 0.35 * delayed(source_b, 45) - 0.10 * delayed(source_b, 120))
     feedback = primary + 0.01 * rng.standard_normal(slots)
-    case = model.Case(microphones(source_a, source_b, feedback),
-                      coefficient_image({0: SET_A}), secondary_path_model(),
-                      ctrl=model.ANC_EN | model.LMS_EN | model.ADAPT_EN, mu=0x2000,
-                      start_frame=f0, adapt_stop_frame=f1, amp_bits=32 * 52)
+    bits = microphones(source_a, source_b, feedback)
+    smodel, term, hits = with_carry_term(secondary_path_model(), references(bits, f0, f1 - f0 - 1))
+    print("workload tap 0 term %d, %d x' sums carry from bit 10 to 22" % (term, hits))
+    case = model.Case(bits, coefficient_image({0: SET_A}), smodel,
+                      ctrl=model.ANC_EN | model.LMS_EN | model.ADAPT_EN, mu=0x0400,
+                      start_frame=f0, adapt_stop_frame=f1, amp_bits=32 * amp_frames)
     return case, frames
 
 

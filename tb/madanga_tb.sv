@@ -58,9 +58,9 @@ module madanga_tb;
     localparam int FRAME      = 1440;
     localparam int SAMPLE     = 360;
     localparam int SLOT       = 45;
-    localparam int MAX_FRAMES = 320;
+    localparam int MAX_FRAMES = 640;
     localparam int MAX_SLOTS  = 32 * MAX_FRAMES;
-    localparam int MAX_BITS   = 4096;
+    localparam int MAX_BITS   = 16384;
 
     // Minimum reset lengths
     localparam real RST_MIN_NS       = 58.0;
@@ -129,6 +129,7 @@ module madanga_tb;
     longint  release_edge;
     realtime release_time;
     longint  rst_rise_edge;
+    realtime rst_rise_time;
     bit      timed;
     bit      amp_quiet;
     string   test_name;
@@ -523,8 +524,10 @@ module madanga_tb;
                        switch_sample, case_frames));
         if (case_frames > MAX_FRAMES || amp_bits > MAX_BITS || amp_bits % 32 != 0 || first_frame < 2)
             fail($sformatf("%sparams.hex out of the bench's range", folder));
-        if (case_frames != (adapt_off_frame != 0 ? adapt_off_frame + 60 : first_frame + amp_bits / 32 + 10))
-            fail($sformatf("%sparams.hex: NFRAMES does not follow F0, F1 and NBITS", folder));
+        if (case_frames != first_frame + amp_bits / 32 + 10)
+            fail($sformatf("%sparams.hex: NFRAMES does not follow F0 and NBITS", folder));
+        if (adapt_off_frame != 0 && first_frame + amp_bits / 32 < adapt_off_frame + 8)
+            fail($sformatf("%sparams.hex: amp.hex must run past frame F1", folder));
 
         $readmemh({folder, "mic.hex"}, mic_bits, 0, 32 * case_frames - 1);
         for (int index = 0; index < 32 * case_frames; index++)
@@ -694,12 +697,13 @@ module madanga_tb;
         logic [31:0] status;
         int idle_bank;
         int lanes_read;
-        int weight_words [6] = '{0, 1, 100, 127, 128, 255};
+        int weight_words [8] = '{0, 1, 64, 127, 128, 150, 200, 255};
         int model_words [3] = '{3, 130, 254};
 
         case_prologue("workload");
-        if (adapt_off_frame <= first_frame + 40 || !case_ctrl[ADAPT_EN] || !case_ctrl[LMS_EN])
-            fail("workload params.hex: F1 must follow F0 by at least 40 frames with LMS_EN and ADAPT_EN set");
+        // Lane 2 holds delays 256 to 383, so its weights move only after 256 passes
+        if (adapt_off_frame < first_frame + 400 || !case_ctrl[ADAPT_EN] || !case_ctrl[LMS_EN])
+            fail("workload params.hex: F1 must follow F0 by at least 400 frames with LMS_EN and ADAPT_EN set");
         verify_loads(1'b1);
         start_case_engines();
         status_read(status);
@@ -1312,6 +1316,7 @@ module madanga_tb;
         if ($realtime - last_edge_time < 0.3 || $realtime - last_edge_time > period_ns - 0.3)
             #0.6ns;
         rst_rise_edge = edge_count;
+        rst_rise_time = $realtime;
         rst_n = 1'b1;
         find_time_base();
     endtask
@@ -1357,6 +1362,7 @@ module madanga_tb;
         logic [31:0] value;
         logic [63:0] captured;
         int frame;
+        int cut_edges [4] = '{0, 7, 15, 20};
 
         // All three resets together at their minimum lengths, from the random power-up state
         mic_mode = MIC_NOISE;
@@ -1459,6 +1465,30 @@ module madanga_tb;
             reg_expect(CHIP_ID, CHIP_ID_VALUE, $sformatf("read after rst_n at edge %0d of a read", edge_index));
         end
         note("rst_n at each of the 40 write and 48 read bits");
+
+        // Frame held open across rst_n. The bits after the release, counted from the first
+        // SCLK edge after it, form a complete MU write, which the chip must ignore because
+        // spi_cs_n has not been high since the reset.
+        foreach (cut_edges[index]) begin
+            automatic int edge_index = cut_edges[index];
+            automatic int restart = edge_index + 4;
+            automatic logic [39:0] tail = {1'b0, MU, 32'h0000_6D00 + edge_index};
+            automatic logic [63:0] frame = {1'b0, MU, 32'h0000_A5A5, 24'h0};
+            automatic int first_after = -1;
+            for (int bit_index = 0; bit_index < 40; bit_index++)
+                frame[63 - restart - bit_index] = tail[39 - bit_index];
+            reset_at_edge(64, frame, edge_index, RST_IN_FRAME_NS);
+            for (int bit_index = 63; bit_index >= 0; bit_index--)
+                if (spi.rise_time[bit_index] > rst_rise_time)
+                    first_after = bit_index;
+            if (first_after != restart)
+                fail($sformatf("first SCLK edge after the release is bit %0d, expected %0d (bench error)",
+                               first_after, restart));
+            reg_expect(MU, 0, $sformatf("MU after a frame cut at edge %0d whose tail is a write", edge_index));
+            reg_write(MU, 32'h0000_0123);
+            reg_expect(MU, 32'h0000_0123, "write after the cut frame");
+        end
+        note("frames open across rst_n ignored until spi_cs_n has been high");
 
         // Sweep over the CLK cycles of the write request crossing and of the read fetch
         for (int delay = 0; delay < 12; delay++) begin
@@ -1657,6 +1687,39 @@ module madanga_tb;
         if (status[MBIST_ACTIVE] || status[WEIGHTS_KEPT])
             fail($sformatf("STATUS 0x%03h after MBIST: MBIST_ACTIVE and WEIGHTS_KEPT clear expected", status));
         reg_expect(MBIST_RESULT, 32'h100, "MBIST_RESULT kept after the instruction changed");
+
+        // Second run, DONE cleared while it is in progress
+        irq_clear_all();
+        jtag.scan_ir(IR_MBIST, ir_capture);
+        limit = cycle_now() + 4 * FRAME;
+        do begin
+            status_read(status);
+            if (cycle_now() > limit)
+                fail($sformatf("MBIST_ACTIVE not set by the second start (STATUS 0x%03h)", status));
+        end while (!status[MBIST_ACTIVE]);
+        reg_read(MBIST_RESULT, value);
+        mbist_scan(result);
+        status_read(status);
+        if (!status[MBIST_ACTIVE])
+            fail("second MBIST run ended before DONE could be read (bench schedule)");
+        if (value[8] !== 1'b0 || result[0] !== 1'b0)
+            fail($sformatf("DONE still set during the second run (MBIST_RESULT 0x%03h, TAP 0x%03h)", value, result));
+        limit = cycle_now() + 60 * FRAME;
+        do begin
+            mbist_scan(result);
+            if (cycle_now() > limit)
+                fail("MBIST DONE not seen within 60 frames of the second start");
+        end while (!result[0]);
+        if (result[8:1] !== 8'h0)
+            fail($sformatf("MBIST FAIL bits 0x%02h in the second run", result[8:1]));
+        reg_expect(MBIST_RESULT, 32'h100, "MBIST_RESULT after the second run");
+        reg_read(IRQ_STATUS, value);
+        if (!value[MBIST_DONE])
+            fail("IRQ_STATUS.MBIST_DONE not set by the second run");
+        jtag.scan_ir(IR_IDCODE, ir_capture);
+        wait_cycles(100);
+        status_expect_bit(MBIST_ACTIVE, 1'b0, "after the second run");
+        note("second MBIST run: DONE clear while running, set at the end");
         wait_cycles(2 * FRAME);
         irq_clear_all();
         mem_write(SMODEL_MEMORY, 4, 48'h0000_0765_4321, "model write after MBIST");
@@ -1688,6 +1751,7 @@ module madanga_tb;
         release_edge = 0;
         release_time = 0;
         rst_rise_edge = 0;
+        rst_rise_time = 0;
         rst_fall = 0;
         reset_applied = 1'b0;
         last_edge_time = 0;
@@ -1703,7 +1767,7 @@ module madanga_tb;
             test_name = "workload";
 
         case (test_name)
-            "workload": limit_frames = 300;
+            "workload": limit_frames = 660;
             "fixed":    limit_frames = 130;
             "overload": limit_frames = 150;
             "bank":     limit_frames = 190;
