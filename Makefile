@@ -2,14 +2,14 @@
 
 PROJECT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_HOME ?= /opt/orfs/flow
-WORK      := $(PROJECT)/build/flow
+WORK      ?= $(PROJECT)/build/flow
 STAMPS    := $(WORK)/stamps
 RESULTS   := $(WORK)/results/ihp-sg13g2/madanga/base
 REPORTS   := $(WORK)/reports/ihp-sg13g2/madanga/base
 OPENROAD  ?= openroad
 
 # Runs repeat exactly only at a fixed thread count
-NUM_CORES := 6
+NUM_CORES := 8
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        DESIGN_CONFIG=$(PROJECT)/flow/config.mk WORK_HOME=$(WORK) \
@@ -27,6 +27,11 @@ FLOORPLAN_INPUTS = $(PROJECT)/flow/config.mk $(PROJECT)/flow/pad_ring.tcl \
 PLACE_INPUTS     = $(PROJECT)/flow/config.mk $(PROJECT)/flow/post_resize.tcl $(PROJECT)/flow/post_place.tcl \
                    $(PROJECT)/flow/scan_stitch.tcl \
                    $(PROJECT)/flow/checks.tcl
+CTS_INPUTS       = $(PROJECT)/flow/cts.mk $(PROJECT)/flow/clock_trunk.tcl $(PROJECT)/flow/post_cts.tcl
+GRT_INPUTS       = $(PROJECT)/flow/route.mk $(PROJECT)/flow/sram_antennas.tcl
+ROUTE_INPUTS     = $(PROJECT)/flow/route.mk $(PROJECT)/flow/pre_route.tcl
+FINAL_INPUTS     = $(PROJECT)/flow/route.mk
+GDS_INPUTS       = $(PROJECT)/Makefile
 
 # Hash of a stage: its own inputs and the hash of the stage before
 content_hash = $(firstword $(shell (echo '$(2)'; cat $(1)) | sha256sum))
@@ -34,17 +39,31 @@ content_hash = $(firstword $(shell (echo '$(2)'; cat $(1)) | sha256sum))
 SYNTH_HASH     := $(call content_hash,$(SYNTH_INPUTS),flow)
 FLOORPLAN_HASH := $(call content_hash,$(FLOORPLAN_INPUTS),$(SYNTH_HASH))
 PLACE_HASH     := $(call content_hash,$(PLACE_INPUTS),$(FLOORPLAN_HASH))
+CTS_HASH       := $(call content_hash,$(CTS_INPUTS),$(PLACE_HASH))
+GRT_HASH       := $(call content_hash,$(GRT_INPUTS),$(CTS_HASH))
+ROUTE_HASH     := $(call content_hash,$(ROUTE_INPUTS),$(GRT_HASH))
+FINAL_HASH     := $(call content_hash,$(FINAL_INPUTS),$(ROUTE_HASH))
+GDS_HASH       := $(call content_hash,$(GDS_INPUTS),$(FINAL_HASH))
 
-.PHONY: all synth floorplan place report-place check-floorplan check-scan model-test four-state early bench ci clean
+.PHONY: all synth floorplan place cts grt route final gds report-place check-floorplan check-scan \
+        model-test four-state early bench ci signoff clean
 
-all: place
+all: gds
 
 synth: $(STAMPS)/synth.$(SYNTH_HASH)
 floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
 place: $(STAMPS)/place.$(PLACE_HASH)
+cts: $(STAMPS)/cts.$(CTS_HASH)
+grt: $(STAMPS)/grt.$(GRT_HASH)
+route: $(STAMPS)/route.$(ROUTE_HASH)
+final: $(STAMPS)/final.$(FINAL_HASH)
+gds: $(STAMPS)/gds.$(GDS_HASH)
+
+# A stage removes its own stamp and every later one before it starts
+later_stamps = $(foreach stage,$(1),$(STAMPS)/$(stage).*)
 
 $(STAMPS)/synth.$(SYNTH_HASH):
-	rm -f $(STAMPS)/synth.* $(STAMPS)/floorplan.* $(STAMPS)/place.*
+	rm -f $(call later_stamps,synth floorplan place cts grt route final gds)
 	$(ORFS) clean_synth
 	$(ORFS) do-yosys-canonicalize
 	$(ORFS) do-yosys
@@ -53,18 +72,67 @@ $(STAMPS)/synth.$(SYNTH_HASH):
 	mkdir -p $(STAMPS) && echo $(SYNTH_HASH) > $@
 
 $(STAMPS)/floorplan.$(FLOORPLAN_HASH): $(STAMPS)/synth.$(SYNTH_HASH)
-	rm -f $(STAMPS)/floorplan.* $(STAMPS)/place.*
+	rm -f $(call later_stamps,floorplan place cts grt route final gds)
 	$(ORFS) clean_floorplan
 	$(ORFS) do-floorplan
 	test -s $(RESULTS)/2_floorplan.odb
 	echo $(FLOORPLAN_HASH) > $@
 
 $(STAMPS)/place.$(PLACE_HASH): $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
-	rm -f $(STAMPS)/place.*
+	rm -f $(call later_stamps,place cts grt route final gds)
 	$(ORFS) clean_place
 	$(ORFS) do-place
 	test -s $(RESULTS)/3_place.odb
 	echo $(PLACE_HASH) > $@
+
+$(STAMPS)/cts.$(CTS_HASH): $(STAMPS)/place.$(PLACE_HASH)
+	rm -f $(call later_stamps,cts grt route final gds)
+	$(ORFS) clean_cts
+	$(ORFS) do-cts
+	test -s $(RESULTS)/4_cts.odb
+	echo $(CTS_HASH) > $@
+
+# Global route keeps its own database, so that detailed routing starts only from a result
+# that has been looked at
+$(STAMPS)/grt.$(GRT_HASH): $(STAMPS)/cts.$(CTS_HASH)
+	rm -f $(call later_stamps,grt route final gds)
+	$(ORFS) clean_route
+	$(ORFS) do-grt
+	test -s $(RESULTS)/5_1_grt.odb
+	echo $(GRT_HASH) > $@
+
+$(STAMPS)/route.$(ROUTE_HASH): $(STAMPS)/grt.$(GRT_HASH)
+	rm -f $(call later_stamps,route final gds)
+	rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	test -s $(RESULTS)/5_route.odb
+	echo $(ROUTE_HASH) > $@
+
+$(STAMPS)/final.$(FINAL_HASH): $(STAMPS)/route.$(ROUTE_HASH)
+	rm -f $(call later_stamps,final gds)
+	$(ORFS) clean_finish
+	$(ORFS) do-finish
+	test -s $(RESULTS)/6_final.odb
+	echo $(FINAL_HASH) > $@
+
+# GDS from the final database, then the seal ring round the die and metal fill inside it.
+# The kit's fill of Activ and poly does not finish on a die of this size, so only the metals
+# are filled.
+KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KIT_SCRIPTS = $(KIT_KLAYOUT)/tech/scripts
+DIE_SIZE    = 2368.0
+KLAYOUT_KIT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz
+
+$(STAMPS)/gds.$(GDS_HASH): $(STAMPS)/final.$(FINAL_HASH)
+	rm -f $(call later_stamps,gds) $(RESULTS)/6_final.gds $(RESULTS)/6_1_merged.gds $(RESULTS)/6_sealed.gds
+	$(ORFS) do-gds
+	mv $(RESULTS)/6_final.gds $(RESULTS)/6_merged.gds
+	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) \
+	    -rd input=$(RESULTS)/6_merged.gds -rd output=$(RESULTS)/6_sealed.gds
+	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd output_file=$(RESULTS)/6_final.gds \
+	    $(RESULTS)/6_sealed.gds
+	test -s $(RESULTS)/6_final.gds
+	echo $(GDS_HASH) > $@
 
 # Floorplan targets on the placed design
 check-floorplan: place
@@ -102,6 +170,18 @@ four-state:
 	bash scripts/four_state.sh
 
 ci: bench model-test four-state check-floorplan check-scan early
+
+# Whole sign-off from a clean build. OWN_CHECKS holds the project's own check commands,
+# separated by semicolons. Each runs whatever the verdict of the others.
+OWN_CHECKS ?=
+
+signoff:
+	rm -rf $(WORK)
+	$(MAKE) gds
+	status=0; checks='$(OWN_CHECKS)'; \
+	signoff run signoff/madanga.toml --out build/signoff/madanga || status=1; \
+	IFS=';'; for check in $$checks; do sh -c "$$check" || status=1; done; \
+	exit $$status
 
 clean:
 	rm -rf $(WORK)

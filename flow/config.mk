@@ -31,6 +31,10 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl
 # Four scan chains stitched by location once the cells have places
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
-# Routing: signals on Metal2 to Metal5, TopMetal1 and TopMetal2 carry power
+# Routing layers, read by the floorplan check too
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# Later stages
+include $(FLOW_DIR)/cts.mk
+include $(FLOW_DIR)/route.mk
