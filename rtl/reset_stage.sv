@@ -8,13 +8,14 @@ module reset_stage (
 
     logic released;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            released <= 1'b0;
-        end else begin
-            released <= 1'b1;
-        end
-    end
+    // A kit flop rather than inferred logic, because every copy is alike and synthesis would merge
+    // them back into one register driving the whole die
+    sg13g2_dfrbpq_1 u_release (
+        .CLK     (clk),
+        .D       (1'b1),
+        .RESET_B (rst_n),
+        .Q       (released)
+    );
 
     assign rst_n_out = test_mode ? rst_n : released;
 
