@@ -7,6 +7,7 @@ STAMPS    := $(WORK)/stamps
 RESULTS   := $(WORK)/results/ihp-sg13g2/madanga/base
 REPORTS   := $(WORK)/reports/ihp-sg13g2/madanga/base
 OPENROAD  ?= openroad
+PYTHON_EXE ?= python3
 
 # Runs repeat exactly only at a fixed thread count
 NUM_CORES := 8
@@ -28,7 +29,7 @@ PLACE_INPUTS     = $(PROJECT)/flow/config.mk $(PROJECT)/flow/post_resize.tcl $(P
                    $(PROJECT)/flow/scan_stitch.tcl \
                    $(PROJECT)/flow/checks.tcl
 CTS_INPUTS       = $(PROJECT)/flow/cts.mk $(PROJECT)/flow/clock_trunk.tcl $(PROJECT)/flow/post_cts.tcl
-GRT_INPUTS       = $(PROJECT)/flow/route.mk $(PROJECT)/flow/sram_antennas.tcl
+GRT_INPUTS       = $(PROJECT)/flow/route.mk $(PROJECT)/flow/pre_global_route.tcl $(PROJECT)/flow/sram_antennas.tcl
 ROUTE_INPUTS     = $(PROJECT)/flow/route.mk $(PROJECT)/flow/pre_route.tcl
 FINAL_INPUTS     = $(PROJECT)/flow/route.mk
 GDS_INPUTS       = $(PROJECT)/Makefile
@@ -156,7 +157,7 @@ early: place
 
 # Lock, design and testbench checks of sign-off
 bench:
-	signoff run signoff/madanga.toml --only lock,design,bench
+	signoff run signoff/madanga.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 # Scan chains on the placed design
 check-scan: place
@@ -173,7 +174,18 @@ ci: bench model-test four-state check-floorplan check-scan early
 
 # Whole sign-off from a clean build. OWN_CHECKS holds the project's own check commands,
 # separated by semicolons. Each runs whatever the verdict of the others.
-OWN_CHECKS ?=
+SIGNED    := build/signoff/madanga
+OWN_CHECKS ?= \
+    bash scripts/four_state.sh; \
+    CHECK_SCAN_ODB=$(RESULTS)/6_final.odb $(OPENROAD) -no_init -no_splash -exit scripts/check_scan.tcl; \
+    bash scripts/scan_shift.sh $(RESULTS)/6_final.odb $(REPORTS)/scan_chains.txt; \
+    CLOCK_TREE_ODB=$(RESULTS)/6_final.odb CLOCK_TREE_SPEF=$(SIGNED)/parasitics $(OPENROAD) -no_init -no_splash -exit scripts/clock_tree.tcl; \
+    CAPTURE_ODB=$(RESULTS)/6_final.odb CAPTURE_SPEF=$(SIGNED)/parasitics $(OPENROAD) -no_init -no_splash -exit scripts/capture_timing.tcl; \
+    $(PYTHON_EXE) scripts/tm2_spacing.py $(RESULTS)/6_final.gds madanga; \
+    UTILIZATION_ODB=$(RESULTS)/3_place.odb $(OPENROAD) -no_init -no_splash -exit scripts/utilization.tcl; \
+    signoff run signoff/madanga.toml --only power -D workload=test=fixed --out build/signoff/power_fixed; \
+    signoff run signoff/madanga.toml --only power -D workload=test=idle --out build/signoff/power_idle; \
+    python3 scripts/power_ratio.py --workload $(SIGNED)/report.json --fixed build/signoff/power_fixed/report.json --idle build/signoff/power_idle/report.json
 
 signoff:
 	rm -rf $(WORK)

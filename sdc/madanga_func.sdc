@@ -47,6 +47,8 @@ set_timing_derate -late 1.05 -net_delay
 # the enable net is buffered and the shift paths get hold repair; sign-off holds it in each mode.
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    set_input_delay -clock clk 0.0 [get_ports scan_en]
 }
 # test_mode is the TAP's SCAN_MODE enable, low outside scan.
 set_case_analysis 0 [register_output u_core.u_tap.test_mode*]

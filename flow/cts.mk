@@ -1,0 +1,15 @@
+# Clock tree settings
+
+# The trunk is placed by script, and the tree builder works below its tap. Liberty allows a
+# fanout of 8, on clock nets too.
+export PRE_CTS_TCL          = $(FLOW_DIR)/clock_trunk.tcl
+export CTS_CLUSTER_SIZE     = 8
+export CTS_CLUSTER_DIAMETER = 100
+export CTS_BUF_DISTANCE     = 250
+
+# Repair after the tree runs in our own hook, which reads the constraints again
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL         = $(FLOW_DIR)/post_cts.tcl
+export MADANGA_SDC         := $(SDC_FILE)
+export HOLD_SLACK_MARGIN    = 0.1
+export SKIP_LAST_GASP       = 1

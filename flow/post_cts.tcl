@@ -1,0 +1,185 @@
+# Tree balancing and timing repair on the built tree
+
+# Port budgets count from the propagated clock, so the constraints are read again now
+set ::clock_tree_built 1
+source $::env(MADANGA_SDC)
+estimate_parasitics -placement
+
+# Branch latencies at the slow corner
+# The tree builder balances each listed net on its own, so a gated branch arrives one gate and
+# a few buffer levels after the registers that hang straight from the tap, and SRAMs arrive
+# before the registers behind the same gate. Every root buffer below the tap, and every SRAM
+# clock pin, gets delay cells at its input until its mean latency is within the tolerance of
+# the latest one. The latest mean is fixed first, so that the cells never chase each other.
+proc sink_latencies {} {
+    set latency [dict create]
+    foreach pin [get_pins -hierarchical * -filter "is_register_clock==1"] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival ne "" && $arrival < 1e6} {
+            set name [string map {\\ {}} [get_full_name $pin]]
+            dict set latency [regsub {/[^/]+$} $name {}] $arrival
+            dict set latency $name $arrival
+        }
+    }
+    return $latency
+}
+
+proc branch_mean {branch latency} {
+    lassign $branch inst pin_name
+    if {[[$inst getMaster] isBlock]} {
+        set name [string map {\\ {}} "[$inst getName]/$pin_name"]
+        return [expr {[dict exists $latency $name] ? [dict get $latency $name] : -1.0}]
+    }
+    lassign [collect_clock_nets [clock_cell_output $inst]] nets sinks
+    set sum 0.0
+    set count 0
+    foreach inst $sinks {
+        set name [string map {\\ {}} [$inst getName]]
+        if {[dict exists $latency $name]} {
+            set sum [expr {$sum + [dict get $latency $name]}]
+            incr count
+        }
+    }
+    return [expr {$count ? $sum / $count : -1.0}]
+}
+
+# Root buffers below a net, through tree buffers and gates. A root is a buffer with no gate
+# below it, so the tree builder's separate trees for registers and for SRAMs behind one gate
+# are two roots. The dummy loads that the tree builder adds have no output net and are left out.
+proc tree_roots {net} {
+    set roots {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set output [clock_cell_output $inst]
+        if {$output eq "NULL"} {
+            continue
+        }
+        if {[string match sg13g2_slgcp_* $master]} {
+            lappend roots {*}[tree_roots $output]
+        } elseif {[string match sg13g2_buf_* $master]} {
+            if {[has_gate $output]} {
+                lappend roots {*}[tree_roots $output]
+            } else {
+                lappend roots $inst
+            }
+        }
+    }
+    return $roots
+}
+
+proc has_gate {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_slgcp_* $master]} {
+            return 1
+        }
+        if {[string match sg13g2_buf_* $master] && [clock_cell_output $inst] ne "NULL"
+            && [has_gate [clock_cell_output $inst]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set block [ord::get_db_block]
+set tap_index 0
+while {[$block findNet "clock_trunk_[expr {$tap_index + 1}]"] ne "NULL"} {
+    incr tap_index
+}
+set branches {}
+foreach root [tree_roots [$block findNet "clock_trunk_$tap_index"]] {
+    lappend branches [list $root A]
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [$iterm isInputSignal]} {
+                lappend branches [list $inst [[$iterm getMTerm] getName]]
+            }
+        }
+    }
+}
+
+set latency [sink_latencies]
+set means {}
+foreach branch $branches {
+    lappend means [branch_mean $branch $latency]
+}
+set latest [tcl::mathfunc::max {*}$means]
+utl::info FLW 940 [format "%d branches below the tap, latest mean latency %.3f ns" \
+    [llength $branches] $latest]
+
+set tolerance 0.15
+set delay_count 0
+for {set round 0} {$round < 10} {incr round} {
+    set inserted 0
+    foreach branch $branches mean $means {
+        if {$mean < 0 || $latest - $mean <= $tolerance} {
+            continue
+        }
+        lassign $branch inst pin_name
+        set net [[$inst findITerm $pin_name] getNet]
+        lassign [[$inst findITerm $pin_name] getAvgXY] found x y
+        insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [$net getName] \
+            -load_pins [list "[$inst getName]/$pin_name"] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name "clock_balance_$delay_count" -net_name "clock_balance_$delay_count"
+        incr delay_count
+        incr inserted
+    }
+    if {$inserted == 0} {
+        break
+    }
+    estimate_parasitics -placement
+    set latency [sink_latencies]
+    set means {}
+    foreach branch $branches {
+        lappend means [branch_mean $branch $latency]
+    }
+}
+foreach branch $branches mean $means {
+    utl::info FLW 941 [format "%-45s mean latency %.3f ns" "[[lindex $branch 0] getName]/[lindex $branch 1]" $mean]
+}
+utl::info FLW 942 "$delay_count delay cells balance the branches below the tap"
+
+# CLK latency over the sinks of every branch. The stock reports stop inside a hook (can't
+# read "clks"), and the SPI clock mux is left out because SCLK passes it in function mode.
+set latency [sink_latencies]
+set arrivals {}
+foreach branch $branches {
+    lassign $branch inst pin_name
+    if {[[$inst getMaster] isBlock]} {
+        set names [list "[$inst getName]/$pin_name"]
+    } else {
+        lassign [collect_clock_nets [clock_cell_output $inst]] nets sinks
+        set names [lmap sink $sinks {$sink getName}]
+    }
+    foreach name $names {
+        set name [string map {\\ {}} $name]
+        if {[dict exists $latency $name]} {
+            lappend arrivals [dict get $latency $name]
+        }
+    }
+}
+utl::info FLW 943 [format "CLK latency %.3f to %.3f ns over %d sinks at the slow corner" \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [llength $arrivals]]
+
+# Repair at both corners
+repair_timing_helper -setup
+repair_timing_helper -hold
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
