@@ -163,7 +163,8 @@ covers the case.
        CLK-domain paths could fail hold on good dies.
      - serious
      - A capture timing run (25 MHz, setup and hold at all corners, no crossing exceptions).
-     - open: capture-mode timing run on the final layout
+     - ``scripts/capture_timing.tcl`` with its own capture SDC; open until it has run on a
+       routed layout
    * - S6
      - ``spi_miso`` on a plain output pad blocks a shared SPI bus while this chip is deselected.
      - serious
