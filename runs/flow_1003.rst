@@ -1,0 +1,48 @@
+Committed flow of 10:03 through the clock tree
+==============================================
+
+``make gds`` took commit 3237262 from synthesis through the clock tree at 8 threads in
+``build/flow``, with the per-unit reset registers kept apart (4b438b1), ``scan_en`` timed in the
+flow's SDC, the four scan chains stitched after global placement, the clock trunk and the tree
+balancing of ``flow/post_cts.tcl``.
+A fresh clone ran ``bash .ci/run`` on the same commit at the same time and passed every step in
+about 18 minutes: the bench with coverage and mutants (mutants open at 25 of 30), the model tests,
+the four-state simulation, the floorplan and scan checks on the placed database, and the early
+sign-off run (sdc 34 of 34, constrained 26 of 26, exceptions 3 of 3).
+
+.. code-block:: text
+
+   3_4_place_resized   Design area 1460719 um^2 54% utilization.  worst slack max -0.125
+   scan: chain 0: 1892 flops, chain 1: 1891, chain 2: 1891, chain 3: 1891
+   4_1_cts   [INFO RSZ-0032] Inserted 1165 hold buffers.
+             [INFO FLW-0942] 162 delay cells balance the branches below the tap
+             [INFO FLW-0943] CLK latency 3.447 to 3.982 ns over 7503 sinks at the slow corner
+             worst slack max -0.122   tns max -2.819   worst slack min 0.055
+
+.. list-table:: Before and after
+   :header-rows: 1
+
+   * - Figure
+     - place_0733
+     - flow_1003
+   * - setup WNS after placement (ns)
+     - -0.548
+     - -0.125
+   * - setup TNS after placement (ns)
+     - -35.7
+     - -2.8 (after the tree)
+   * - worst path
+     - ``spi_cs_n`` to ``spi_miso``, CIC comb slew, reset recovery
+     - biquad operand holds (``u_bq.hold_ff0``), -0.07 to -0.12
+   * - reset net
+     - one register to about 7,500 flops
+     - one release register per unit
+
+The gain came from three changes: the per-unit reset registers, kept apart so that synthesis no
+longer merges them, the cut of the falling ``spi_cs_n`` to ``spi_miso`` arc that cannot turn the
+pad on, and a buffered ``scan_en`` net once the flow times it.
+The tree report of the flow (``4_cts_final.rpt``, -0.80 ns) is taken before the repair in
+``flow/post_cts.tcl`` and does not count; the figures above are the ones after it.
+The insertion delay, 3.98 ns at the latest sink, is over the 3.5 ns limit, while the spread of
+0.54 ns is within 0.6 ns.
+Global routing of this run is recorded in the table when it ends.
