@@ -4,7 +4,7 @@ Madanga-ANC is a standalone hybrid noise-cancellation chip for earbuds in IHP SG
 Three PDM microphones feed fixed biquad filters at 384 kHz and a three-lane FxLMS adaptive filter at 96 kHz, and the sum of all paths leaves as a 3.072 MHz PDM stream for the amplifier.
 A host sets it up over SPI, and a JTAG TAP controls scan and memory BIST.
 
-![Placed layout of the run of 07:33](runs/place_0733.png)
+![Layout after the clock tree, not routed (run cts_0913)](runs/cts_0913.png)
 
 The design is not signed off.
 
@@ -12,29 +12,36 @@ The design is not signed off.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| timing at 138.24 MHz, all modes, slow and fast corners | no negative slack | setup WNS -0.548 ns in function mode after placement, ideal clocks | place_0733 |
-| CLK insertion delay | at most 3.5 ns | not yet measured | |
-| CLK skew | at most 0.6 ns | not yet measured | |
+| timing at 138.24 MHz, all modes, slow and fast corners | no negative slack | function mode after the clock tree: setup WNS -0.122 ns, TNS -2.8 ns (slow), hold WNS +0.055 ns; not routed, not signed off | flow_1003 |
+| CLK insertion delay | at most 3.5 ns | 3.98 ns (flow estimate after the tree, not routed) | flow_1003 |
+| CLK skew | at most 0.6 ns | 0.54 ns spread of sink arrivals (flow estimate, not routed) | flow_1003 |
 | idle standard-cell power | at most 15% of full load | not yet measured | |
 | fixed-filter power, cells and SRAMs | at most 60% of full load | not yet measured | |
 | static IR drop at 1.25 times full-load power | at most 2% per rail | not yet measured | |
-| feedback latency (FB_LATENCY) | at most 72 cycles | 37 cycles | bench, `+test=workload` |
-| FxLMS pass (LMS_PASS_CYCLES) | within 1,440 cycles | 790 cycles | bench, `+test=workload` |
-| size | about 32,000 cells | 43,755 logic cells | place_0733 |
+| feedback latency (FB_LATENCY) | at most 72 cycles | 37 cycles | bench `+test=workload`, commit 3237262 |
+| FxLMS pass (LMS_PASS_CYCLES) | within 1,440 cycles | 790 cycles | bench `+test=workload`, commit 3237262 |
+| size | about 32,000 cells (sign-off ceiling 64,000) | 43,755 logic cells | synthesis_0733 |
 
 Run records are kept in `runs/`, and the specification derives the sizes and budgets behind these targets.
 Power figures that include the SRAMs will rest on the kit's Liberty views of the macros and are estimates.
 
 ## State
 
-The RTL of every unit is written, and the reference model and the top-level testbench with its ten runs are in place, as the document Verification describes.
-The flow runs through detailed placement with the planned pad ring, SRAM placement, corridor and power grid.
+The RTL of every unit is written and has not been frozen.
+The testbench passes all ten runs on the RTL, with line and branch coverage passing, and the
+mutant check catches 25 of 30 mutants against a bar of 26 (listed in `signoff/pending`).
+The committed flow runs through placement (setup WNS -0.125 ns) and the clock tree, with four
+scan chains of 1,891 flops, and `bash .ci/run` passed on a fresh clone in about 18 minutes.
 
-Open:
+Open, each listed in `signoff/pending`:
 
-* Setup after placement misses by up to 0.55 ns (`spi_cs_n` to `spi_miso`, the CIC comb output, the lane multipliers). The local reset registers that answer the reset recovery paths are not placed yet.
-* Scan stitching, clock tree, routing, power, IR drop, DRC and LVS have no results yet.
-* The testbench drives the microphones open-loop, and the modulator's clamps and overload recovery cannot be reached from the pins.
+* No routed layout yet. Global routing leaves overflow at the east ends of the lane SRAMs, so
+  DRC, LVS, antennas, power, IR drop and the TopMetal2 check have no result on the chip.
+* CLK insertion delay is 3.98 ns against 3.5 ns.
+* Scan capture timing has run only on a placed database.
+* Five mutants survive; none of them changes what is seen at the pins in function mode.
+* The testbench drives the microphones open-loop, and the modulator's clamps and overload recovery
+  cannot be reached from the pins.
 
 ## Build and test
 
