@@ -283,5 +283,10 @@ Known weaknesses
   this repository, and in the model by ``test_modulator``.
 * SRAM power comes from the kit's Liberty views of the macros, so every power figure that
   includes the SRAMs is an estimate.
-* The ten runs are judged on the RTL. Gate-level runs, coverage and mutants are sign-off checks
-  that have no recorded result yet.
+* The ten runs are judged on the RTL. Coverage of lines and branches passes (sign-off run of
+  commit 3237262). The mutant check catches 25 of 30 mutants in its general draw, one short of
+  its bar, and 19 of 20 in control logic. The five survivors change nothing seen at the pins in
+  function mode: a one-cycle earlier release of the SPI reset, a clock gate's scan enable, a
+  redundant load condition, the hold value of a weight read register that nothing reads after
+  its load cycle, and a redundant term of the mute condition. Gate-level runs have not been run,
+  because no final netlist exists yet.
