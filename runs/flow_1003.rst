@@ -1,5 +1,5 @@
-Committed flow of 10:03 through the clock tree
-==============================================
+Committed flow of 10:03
+======================
 
 ``make gds`` took commit 3237262 from synthesis through the clock tree at 8 threads in
 ``build/flow``, with the per-unit reset registers kept apart (4b438b1), ``scan_en`` timed in the
@@ -45,4 +45,19 @@ The tree report of the flow (``4_cts_final.rpt``, -0.80 ns) is taken before the 
 ``flow/post_cts.tcl`` and does not count; the figures above are the ones after it.
 The insertion delay, 3.98 ns at the latest sink, is over the 3.5 ns limit, while the spread of
 0.54 ns is within 0.6 ns.
-Global routing of this run is recorded in the table when it ends.
+
+Global routing then finished with no overflow on any layer (Metal2 28.8%, Metal3 27.0%,
+Metal4 11.9%, Metal5 11.6% of the resources), where the trial of 09:20 on the RTL without the
+kept reset registers had left 61 overflowed cells.
+Antenna repair after global routing went from 240 violations to 0 in five rounds.
+
+.. code-block:: text
+
+   Metal2          459977        132564           28.82%             0 /  0 /  0
+   Metal3          712344        192545           27.03%             0 /  0 /  0
+   Total          2766206        512166           18.52%             0 /  0 /  0
+   [INFO GRT-0012] Found 240 antenna violations.
+   [INFO GRT-0012] Found 0 antenna violations.
+
+Detailed routing started at 10:28 and converges slowly: after the first pass 21,828 markers,
+then 7,203 and 6,940, nearly all on Metal2 (3,561 shorts and 2,810 spacing markers).
