@@ -1,5 +1,6 @@
-# Row fill ahead of detailed routing, without decap cells
+# Supply connections ahead of detailed routing
+# Row fill waits for the fill step after routing, because the router's antenna repair needs free
+# sites for its diodes.
 
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose

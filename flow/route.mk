@@ -10,7 +10,7 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/pre_route.tcl
 
-# Decap cells break M1.b, so the rows get plain fill before detailed routing. Metal fill and
-# the seal ring are added to the GDS alone.
-export FILL_CELLS =
+# Decap cells break M1.b, so the rows get plain fill, after routing and its antenna repair.
+# Metal fill and the seal ring are added to the GDS alone.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export USE_FILL   = 0

@@ -59,5 +59,17 @@ Antenna repair after global routing went from 240 violations to 0 in five rounds
    [INFO GRT-0012] Found 240 antenna violations.
    [INFO GRT-0012] Found 0 antenna violations.
 
-Detailed routing started at 10:28 and converges slowly: after the first pass 21,828 markers,
-then 7,203 and 6,940, nearly all on Metal2 (3,561 shorts and 2,810 spacing markers).
+Detailed routing started at 10:28 and reached no DRC marker after 21 minutes: 21,828 markers
+after the first pass, then 7,203 and 6,940 (nearly all Metal2 shorts and spacing), 208 and 0.
+The stage then failed in its antenna repair, which found 37 violations on the routed wires and
+could not place its diodes, because the rows had been filled before routing:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO GRT-0012] Found 37 antenna violations.
+   [ERROR DPL-0036] Detailed placement failed.
+
+So no routed database was written.
+The next run (flow_1058) leaves the rows free until the fill step that follows routing and its
+antenna repair, which restarts the flow from global routing.
