@@ -352,8 +352,10 @@ SCAN_MODE and MBIST act through two enable registers that Update-IR loads: the S
 is set when SCAN_MODE becomes the instruction and cleared on any other Update-IR, and the MBIST
 enable likewise.
 Both are cleared in Test-Logic-Reset, by ``trst_n`` and by ``rst_n``.
-The SCAN_MODE enable is ``test_mode``: it clocks the SPI shift logic from CLK, bypasses the reset
-synchronizers, and lets ``scan_en`` open every clock gate.
+The SCAN_MODE enable is ``test_mode``: it clocks the SPI shift logic from CLK and bypasses the
+reset synchronizers.
+``scan_en`` opens every clock gate through its test enable whatever ``test_mode`` is, so it must
+be low outside production test.
 Setting the MBIST enable starts memory BIST once: the engines stop at their boundaries (with the
 ramps above), host accesses are refused, and March C- runs on each SRAM in turn at speed through
 its BIST port.

@@ -523,8 +523,8 @@ Test and reset
 
 The TAP has a 4-bit instruction register with IDCODE, BYPASS, SCAN_MODE and MBIST (interface
 specification, section "TAP").
-SCAN_MODE sets ``test_mode``, which clocks the SPI shift logic from CLK, bypasses the reset
-synchronizers and lets ``scan_en`` open every clock gate.
+SCAN_MODE sets ``test_mode``, which clocks the SPI shift logic from CLK and bypasses the reset
+synchronizers, and ``scan_en`` opens every clock gate through its test enable.
 Four scan chains of about equal length hold every CLK-domain and SCLK-domain register.
 The TAP's registers stay off the chains, because they hold the test mode.
 MBIST runs March C- at speed on each SRAM in turn through its BIST port.
