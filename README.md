@@ -12,7 +12,7 @@ The design is not signed off.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| timing at 138.24 MHz, all modes, slow and fast corners | no negative slack | function mode after the clock tree: setup WNS -0.122 ns, TNS -2.8 ns (slow), hold WNS +0.055 ns; not routed, not signed off | flow_1003 |
+| timing at 138.24 MHz, all modes, slow and fast corners | no negative slack | function mode after the clock tree: setup WNS -0.122 ns, hold +0.055 ns (flow_1003); after routing, unrepaired: setup -11.07 ns, hold -1.18 ns (flow_1058); not signed off | flow_1003, flow_1058 |
 | CLK insertion delay | at most 3.5 ns | 3.98 ns (flow estimate after the tree, not routed) | flow_1003 |
 | CLK skew | at most 0.6 ns | 0.54 ns spread of sink arrivals (flow estimate, not routed) | flow_1003 |
 | idle standard-cell power | at most 15% of full load | not yet measured | |
@@ -30,13 +30,16 @@ Power figures that include the SRAMs will rest on the kit's Liberty views of the
 The RTL of every unit is written and has not been frozen.
 The testbench passes all ten runs on the RTL, with line and branch coverage passing, and the
 mutant check catches 25 of 30 mutants against a bar of 26 (listed in `signoff/pending`).
-The committed flow runs through placement (setup WNS -0.125 ns) and the clock tree, with four
-scan chains of 1,891 flops, and `bash .ci/run` passed on a fresh clone in about 18 minutes.
+The committed flow runs through placement (setup WNS -0.125 ns), the clock tree and routing,
+with four scan chains of 1,891 flops, and `bash .ci/run` passed on a fresh clone in about
+18 minutes.
 
 Open, each listed in `signoff/pending`:
 
-* No routed layout yet. Global routing leaves overflow at the east ends of the lane SRAMs, so
-  DRC, LVS, antennas, power, IR drop and the TopMetal2 check have no result on the chip.
+* The first routed layout (run flow_1058) is clean for the router and for antennas, but its
+  timing after routing is far off (setup WNS -11.07 ns, hold -1.18 ns), because nothing repairs
+  the long routed nets yet. No whole sign-off run has read it, so DRC, LVS, power, IR drop and
+  the TopMetal2 check have no result on the chip. The RTL is not frozen.
 * CLK insertion delay is 3.98 ns against 3.5 ns.
 * Scan capture timing has run only on a placed database.
 * Five mutants survive; none of them changes what is seen at the pins in function mode.
