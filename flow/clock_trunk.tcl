@@ -102,8 +102,9 @@ for {set index 0} {$index <= $segments} {incr index} {
         set y [expr {$pad_y + ($tap_y > $pad_y ? 1 : -1) * ($distance - $east_length)}]
     }
 
+    # Cells and nets take different names, since a netlist reader refuses a cell named as a net
     set buffer [odb::dbInst_create $block $buffer_master "clock_trunk_$index"]
-    set net [odb::dbNet_create $block "clock_trunk_$index"]
+    set net [odb::dbNet_create $block "clock_trunk_net_$index"]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $previous
     [$buffer findITerm X] connect $net
@@ -115,17 +116,30 @@ for {set index 0} {$index <= $segments} {incr index} {
 set tap_net $previous
 
 # Every load moves to the tap net, and the engine clock gates stand at the tap, so that
-# each gated tree starts where the ungated one does
-set gate_offset 0
+# each gated tree starts where the ungated one does. The tree builder moves unfixed clock
+# gates to the middle of their sinks, which leaves a long unbuffered wire from the tap to
+# each gate, so the gates are legalized beside the tap here and then fixed.
+set tap_gates {}
 foreach iterm $root_loads {
     $iterm disconnect
     $iterm connect $tap_net
     set inst [$iterm getInst]
     if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
-        $inst setLocation [expr {$tap_x + $gate_offset}] [expr {$tap_y + [ord::microns_to_dbu 4.0]}]
-        set gate_offset [expr {$gate_offset + [[$inst getMaster] getWidth]}]
+        $inst setLocation $tap_x [expr {$tap_y + [ord::microns_to_dbu 4.0]}]
+        lappend tap_gates $inst
     }
 }
+detailed_placement
+foreach inst $tap_gates {
+    $inst setPlacementStatus FIRM
+}
+set far 0.0
+foreach inst $tap_gates {
+    lassign [$inst getLocation] x y
+    set far [expr {max($far, abs($x - $tap_x) + abs($y - $tap_y))}]
+}
+utl::info FLW 924 [format "%d clock gates fixed beside the tap, the farthest %.1f um away" \
+    [llength $tap_gates] [ord::dbu_to_microns [expr {round($far)}]]]
 utl::info FLW 922 [format "Trunk of %d sg13g2_buf_16, %.0f um from the pad to the tap at (%.1f, %.1f)" \
     [expr {$segments + 1}] [ord::dbu_to_microns $trunk_length] \
     [ord::dbu_to_microns $tap_x] [ord::dbu_to_microns $tap_y]]

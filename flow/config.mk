@@ -26,6 +26,10 @@ export POST_PDN_TCL  = $(FLOW_DIR)/post_pdn.tcl
 export DONT_BUFFER_PORTS = 1
 export GPL_TIMING_DRIVEN = 0
 export PLACE_DENSITY     = 0.60
+# Repair holds every net to 40% of the Liberty slew limit (2.5 ns at the slow corner). The
+# estimates give about 0.17 fF/um, where the extracted first layout (run flow_1058) gave
+# 0.30 fF/um on a 1 mm reset net that had been left on sg13g2_buf_1 at a 2 ns slew.
+export SLEW_MARGIN = 60
 export POST_RESIZE_TCL       = $(FLOW_DIR)/post_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl
 # Four scan chains stitched by location once the cells have places

@@ -25,10 +25,20 @@ proc sink_latencies {} {
 }
 
 proc branch_mean {branch latency} {
-    lassign $branch inst pin_name
+    lassign $branch inst pin_names
     if {[[$inst getMaster] isBlock]} {
-        set name [string map {\\ {}} "[$inst getName]/$pin_name"]
-        return [expr {[dict exists $latency $name] ? [dict get $latency $name] : -1.0}]
+        # An SRAM's BIST clock pin is no register clock in function mode, so the mean is that
+        # of its functional clock pins on the same net
+        set sum 0.0
+        set count 0
+        foreach pin_name $pin_names {
+            set name [string map {\\ {}} "[$inst getName]/$pin_name"]
+            if {[dict exists $latency $name]} {
+                set sum [expr {$sum + [dict get $latency $name]}]
+                incr count
+            }
+        }
+        return [expr {$count ? $sum / $count : -1.0}]
     }
     lassign [collect_clock_nets [clock_cell_output $inst]] nets sinks
     set sum 0.0
@@ -91,20 +101,26 @@ proc has_gate {net} {
 
 set block [ord::get_db_block]
 set tap_index 0
-while {[$block findNet "clock_trunk_[expr {$tap_index + 1}]"] ne "NULL"} {
+while {[$block findNet "clock_trunk_net_[expr {$tap_index + 1}]"] ne "NULL"} {
     incr tap_index
 }
 set branches {}
-foreach root [tree_roots [$block findNet "clock_trunk_$tap_index"]] {
-    lappend branches [list $root A]
+foreach root [tree_roots [$block findNet "clock_trunk_net_$tap_index"]] {
+    lappend branches [list $root [list A]]
 }
+# An SRAM's clock pins on one net (functional and BIST clock) form one branch, so that delay
+# cells move them together
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
+        set pins_by_net [dict create]
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [$iterm isInputSignal]} {
-                lappend branches [list $inst [[$iterm getMTerm] getName]]
+                dict lappend pins_by_net [$net getName] [[$iterm getMTerm] getName]
             }
+        }
+        dict for {net_name pin_names} $pins_by_net {
+            lappend branches [list $inst [lsort $pin_names]]
         }
     }
 }
@@ -126,13 +142,14 @@ for {set round 0} {$round < 10} {incr round} {
         if {$mean < 0 || $latest - $mean <= $tolerance} {
             continue
         }
-        lassign $branch inst pin_name
+        lassign $branch inst pin_names
+        set pin_name [lindex $pin_names 0]
         set net [[$inst findITerm $pin_name] getNet]
         lassign [[$inst findITerm $pin_name] getAvgXY] found x y
         insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [$net getName] \
-            -load_pins [list "[$inst getName]/$pin_name"] \
+            -load_pins [lmap pin $pin_names {string cat [$inst getName] / $pin}] \
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-            -buffer_name "clock_balance_$delay_count" -net_name "clock_balance_$delay_count"
+            -buffer_name "clock_balance_$delay_count" -net_name "clock_balance_net_$delay_count"
         incr delay_count
         incr inserted
     }
@@ -146,6 +163,31 @@ for {set round 0} {$round < 10} {incr round} {
         lappend means [branch_mean $branch $latency]
     }
 }
+# Scan shift clocks the SPI registers with CLK through the SPI clock mux, which function mode
+# holds on SCLK. Their CLK arrival is therefore measured with test_mode high, and delay cells at
+# the mux's CLK input bring their mean within the tolerance of the latest branch mean.
+set spi_mux [$block findInst u_core.u_clkrst.u_spi_clock_mux.u_cell]
+if {$spi_mux eq "NULL"} {
+    utl::error FLW 944 "No SPI clock mux u_core.u_clkrst.u_spi_clock_mux.u_cell."
+}
+set_case_analysis 1 [register_output u_core.u_tap.test_mode*]
+for {set round 0} {$round < 10} {incr round} {
+    set spi_mean [branch_mean [list $spi_mux [list A1]] [sink_latencies]]
+    if {$spi_mean < 0 || $latest - $spi_mean <= $tolerance} {
+        break
+    }
+    set net [[$spi_mux findITerm A1] getNet]
+    lassign [[$spi_mux findITerm A1] getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [$net getName] \
+        -load_pins [list "[$spi_mux getName]/A1"] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name "clock_balance_$delay_count" -net_name "clock_balance_net_$delay_count"
+    incr delay_count
+    estimate_parasitics -placement
+}
+utl::info FLW 945 [format "SPI registers on CLK in scan shift: mean latency %.3f ns" $spi_mean]
+set_case_analysis 0 [register_output u_core.u_tap.test_mode*]
+
 foreach branch $branches mean $means {
     utl::info FLW 941 [format "%-45s mean latency %.3f ns" "[[lindex $branch 0] getName]/[lindex $branch 1]" $mean]
 }
@@ -156,9 +198,9 @@ utl::info FLW 942 "$delay_count delay cells balance the branches below the tap"
 set latency [sink_latencies]
 set arrivals {}
 foreach branch $branches {
-    lassign $branch inst pin_name
+    lassign $branch inst pin_names
     if {[[$inst getMaster] isBlock]} {
-        set names [list "[$inst getName]/$pin_name"]
+        set names [lmap pin $pin_names {string cat [$inst getName] / $pin}]
     } else {
         lassign [collect_clock_nets [clock_cell_output $inst]] nets sinks
         set names [lmap sink $sinks {$sink getName}]

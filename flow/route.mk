@@ -4,9 +4,9 @@
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
-# Repair runs after the tree, on placement parasitics. Global-route estimates read about 0.6 ns
-# worse than the extracted layout on this kit, and repair there slows the stage by minutes.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair runs again on global-route parasitics. Without it, the first routed layout (run
+# flow_1058) read setup -11.07 ns after routing: nets that placement estimates had judged short
+# enough were left on sg13g2_buf_1 with 0.3 pF of routed wire and 2 ns slews.
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/pre_route.tcl
 

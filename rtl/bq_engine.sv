@@ -340,16 +340,19 @@ module bq_engine (
         assign state2_write[i] = start | (write_step.valid && write_step.section == 5'(i)
             && write_step.kind == PRODUCT_A2_LOW);
 
+        // The section gates hang from CLK beside the engine gate, not below it, so that the
+        // state registers sit one gate from the tap like every other register. Each enable
+        // includes the engine enable, so the clock pulses are those of a gate below engine_clk.
         clock_gate u_state1_gate (
-            .clk         (engine_clk),
-            .enable      (state1_write[i]),
+            .clk         (clk),
+            .enable      (engine_enable & state1_write[i]),
             .test_enable (scan_en),
             .gclk        (state1_clk)
         );
 
         clock_gate u_state2_gate (
-            .clk         (engine_clk),
-            .enable      (state2_write[i]),
+            .clk         (clk),
+            .enable      (engine_enable & state2_write[i]),
             .test_enable (scan_en),
             .gclk        (state2_clk)
         );

@@ -5,11 +5,13 @@ design = "design.json"
 # other two workloads of the power targets
 [vars]
 workload = "test=workload"
+# Flow results; -D results=FOLDER judges a saved copy of a run
+results = "build/flow/results/ihp-sg13g2/madanga/base"
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/madanga/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/madanga/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/madanga/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
