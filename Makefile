@@ -183,8 +183,8 @@ OWN_CHECKS ?= \
     CAPTURE_ODB=$(RESULTS)/6_final.odb CAPTURE_SPEF=$(SIGNED)/parasitics $(OPENROAD) -no_init -no_splash -exit scripts/capture_timing.tcl; \
     $(PYTHON_EXE) scripts/tm2_spacing.py $(RESULTS)/6_final.gds madanga; \
     UTILIZATION_ODB=$(RESULTS)/3_place.odb $(OPENROAD) -no_init -no_splash -exit scripts/utilization.tcl; \
-    signoff run signoff/madanga.toml --only power -D workload=test=fixed --out build/signoff/power_fixed; \
-    signoff run signoff/madanga.toml --only power -D workload=test=idle --out build/signoff/power_idle; \
+    signoff run signoff/madanga.toml --only power -D workload=test=fixed,seed=2 --out build/signoff/power_fixed; \
+    signoff run signoff/madanga.toml --only power -D workload=test=idle,seed=3 --out build/signoff/power_idle; \
     python3 scripts/power_ratio.py --workload $(SIGNED)/report.json --fixed build/signoff/power_fixed/report.json --idle build/signoff/power_idle/report.json
 
 signoff:

@@ -110,8 +110,14 @@ set_input_delay -clock clk -min 0.0 [get_ports scan_in*]
 set_output_delay -clock clk -max 10.0 [get_ports scan_out*]
 set_output_delay -clock clk -min 0.0 [get_ports scan_out*]
 
-# scan_in is read only while scan_en is high, and scan shift is timed in its own mode.
-set_false_path -from [get_ports scan_in*]
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    # scan_in is read only while scan_en is high, and scan shift is timed in its own mode.
+    set_false_path -from [get_ports scan_in*]
+} else {
+    # The flow times scan_in from the CLK edge at its pin, so that the first flop of each chain
+    # gets the hold repair that scan shift needs (sign-off times it in the shift mode).
+    set_input_delay -clock clk 0.0 [get_ports scan_in*]
+}
 # scan_out is strobed only in scan shift, which is timed in its own mode.
 set_false_path -to [get_ports scan_out*]
 

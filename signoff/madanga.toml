@@ -1,10 +1,10 @@
 include = "signoff/madanga.limits.toml"
 design = "design.json"
 
-# The power check runs the full-load workload; -D workload=test=fixed or test=idle gives the
+# The power check runs the full-load workload; -D workload=test=fixed,seed=2 or test=idle,seed=3 gives the
 # other two workloads of the power targets
 [vars]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 # Flow results; -D results=FOLDER judges a saved copy of a run
 results = "build/flow/results/ihp-sg13g2/madanga/base"
 
