@@ -98,3 +98,32 @@ place_bondpad -bond $::env(IO_BONDPAD_NAME) -offset "5.0 $bondpad_y" \
     {u_pad_* g_io_supply* g_scan_pad*}
 
 remove_io_rows
+
+# Each port's pin moves from the bond pad on TopMetal2 to the pad cell's own pad pin on
+# Metal5, where the cell brings that pin down from TopMetal2: no signal or its port stands above
+# Metal5, and the port still marks the net that the bond pad carries.
+set block [ord::get_db_block]
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set pad_pin "NULL"
+    foreach iterm [$net getITerms] {
+        if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]
+            && [[$iterm getMTerm] getName] eq "pad"} {
+            set pad_pin $iterm
+        }
+    }
+    if {$pad_pin eq "NULL"} {
+        utl::error FLW 930 "Port [$bterm getName] reaches no pad cell's pad pin."
+    }
+    foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+    }
+    set box [$pad_pin getBBox]
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $metal5 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    $bpin setPlacementStatus FIRM
+}
