@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 SYNTH_INPUTS     = $(or $(VERILOG_FILES),$(wildcard $(PROJECT)/rtl/*.sv) $(PROJECT)/design.json) \
                    $(or $(SDC_FILE),$(PROJECT)/sdc/madanga_func.sdc) \
                    $(PROJECT)/flow/synth.mk
-FLOORPLAN_INPUTS = $(PROJECT)/flow/config.mk $(PROJECT)/flow/pad_ring.tcl \
+FLOORPLAN_INPUTS = $(PROJECT)/flow/config.mk $(PROJECT)/flow/parasitics.tcl $(PROJECT)/flow/pad_ring.tcl \
                    $(PROJECT)/flow/make_tracks.tcl $(PROJECT)/flow/fastroute.tcl \
                    $(PROJECT)/flow/post_floorplan.tcl $(PROJECT)/flow/macro_place.tcl \
                    $(PROJECT)/flow/tapcell.tcl $(PROJECT)/flow/pdn.tcl $(PROJECT)/flow/post_pdn.tcl \

@@ -42,3 +42,14 @@ A typical start-up sequence is:
 Engines start and stop at frame boundaries only, and the outputs ramp over 64 steps, so a
 change of CTRL takes up to about 1 ms to be complete.
 Idle is entered by clearing ANC_EN, after which ``amp_clk`` and ``amp_dat`` are held low.
+
+Scan test
+---------
+
+Scan runs with SCAN_MODE set through the TAP, at a shift clock of up to 25 MHz on ``clk``, with
+four chains from ``scan_in[3:0]`` to ``scan_out[3:0]``. The tester drives and strobes the pins
+within 10 ns of the ``clk`` edge at the pins.
+The test program applies the other primary inputs (``mic_dat_*``, ``spi_cs_n``, ``spi_mosi``,
+``spi_sclk``) before the capture pulse and changes them next at the earliest with the first
+shift edge after it. The scan capture timing (scripts/capture_timing.tcl) assumes this, since a
+change of those inputs right at the capture edge would break hold at their first registers.

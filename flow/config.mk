@@ -30,6 +30,9 @@ export PLACE_DENSITY     = 0.60
 # estimates give about 0.17 fF/um, where the extracted first layout (run flow_1058) gave
 # 0.30 fF/um on a 1 mm reset net that had been left on sg13g2_buf_1 at a 2 ns slew.
 export SLEW_MARGIN = 60
+export CAP_MARGIN  = 20
+# Estimated wires with the capacitance of the extracted layout
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
 export POST_RESIZE_TCL       = $(FLOW_DIR)/post_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl
 # Four scan chains stitched by location once the cells have places

@@ -52,8 +52,12 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 # test_mode is the TAP's SCAN_MODE enable, low outside scan.
 set_case_analysis 0 [register_output u_core.u_tap.test_mode*]
-# bist_on gives BIST_EN outside test_mode, low in function and high in memory BIST.
-set_case_analysis $bist_enable [register_output u_core.u_mbist.bist_on*]
+# bist_on gives BIST_EN outside test_mode, low in function and high in memory BIST. The flow
+# leaves it free, so that the paths of both modes are repaired and the BIST enable nets, whose
+# slew sign-off judges in every mode, are buffered.
+if {[info exists ::env(SIGNOFF_MODE)] || $bist_enable} {
+    set_case_analysis $bist_enable [register_output u_core.u_mbist.bist_on*]
+}
 
 # Board
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -68,9 +72,15 @@ set_input_delay -clock mic_clk_fb -min 0.0 [get_ports mic_dat_fb]
 set capture_registers [get_cells u_core.u_pdm_*.mic_bit*]
 # mic_bit loads only at bit_phase 19, the edge 20 periods after the microphone clock rose
 # (assertions mic_ff_capture and mic_fb_capture in clk_reset).
-set_multicycle_path -setup -end 20 -from [get_ports mic_dat_*] -to $capture_registers
+set_multicycle_path -setup -end 20 -from [get_clocks {mic_clk_ff mic_clk_fb}] -to $capture_registers
 # The hold check goes back to the edge at which the microphone clock rose.
-set_multicycle_path -hold -end 19 -from [get_ports mic_dat_*] -to $capture_registers
+set_multicycle_path -hold -end 19 -from [get_clocks {mic_clk_ff mic_clk_fb}] -to $capture_registers
+if {![info exists ::env(SIGNOFF_MODE)]} {
+    # In scan shift the tester drives the microphone inputs against CLK at its pin. The flow adds
+    # that hold check here, so that the inputs get their delay cells (sign-off times it in the
+    # shift mode).
+    set_input_delay -clock clk -min 0.0 -add_delay [get_ports mic_dat_*]
+}
 
 # PDM amplifier
 set_output_delay -clock amp_clk -max 150.0 [get_ports amp_dat]
