@@ -115,31 +115,16 @@ for {set index 0} {$index <= $segments} {incr index} {
 }
 set tap_net $previous
 
-# Every load moves to the tap net, and the engine clock gates stand at the tap, so that
-# each gated tree starts where the ungated one does. The tree builder moves unfixed clock
-# gates to the middle of their sinks, which leaves a long unbuffered wire from the tap to
-# each gate, so the gates are legalized beside the tap here and then fixed.
-set tap_gates {}
+# Every load moves to the tap net. The engine clock gates hang from it but stay where placement
+# put them, beside their registers: the tree builder then buffers the way from the tap to each
+# gate. (Gates fixed at the tap gave each gated tree the whole way to its registers, and a CLK
+# latency of 4.4 to 5.2 ns before any routing; gates moved to the tap and left free were moved
+# back by the tree builder after it had built their tree, leaving unbuffered 1 mm wires and
+# 0.73 ns slews at their clock pins.)
 foreach iterm $root_loads {
     $iterm disconnect
     $iterm connect $tap_net
-    set inst [$iterm getInst]
-    if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
-        $inst setLocation $tap_x [expr {$tap_y + [ord::microns_to_dbu 4.0]}]
-        lappend tap_gates $inst
-    }
 }
-detailed_placement
-foreach inst $tap_gates {
-    $inst setPlacementStatus FIRM
-}
-set far 0.0
-foreach inst $tap_gates {
-    lassign [$inst getLocation] x y
-    set far [expr {max($far, abs($x - $tap_x) + abs($y - $tap_y))}]
-}
-utl::info FLW 924 [format "%d clock gates fixed beside the tap, the farthest %.1f um away" \
-    [llength $tap_gates] [ord::dbu_to_microns [expr {round($far)}]]]
 utl::info FLW 922 [format "Trunk of %d sg13g2_buf_16, %.0f um from the pad to the tap at (%.1f, %.1f)" \
     [expr {$segments + 1}] [ord::dbu_to_microns $trunk_length] \
     [ord::dbu_to_microns $tap_x] [ord::dbu_to_microns $tap_y]]
@@ -167,6 +152,18 @@ foreach pad_name {u_pad_spi_sclk u_pad_tck} {
         }
     }
 }
+
+# The tree builder and the balancing after it estimate clock wires at the platform's value,
+# without the scaling of flow/parasitics.tcl: sign-off's mean CLK arrival on the extracted
+# layout of run flow_1058 (3.21 ns, slow corner) was below the flow's unscaled estimate, and
+# scaled clock wires gave a 4.4 to 5.2 ns tree.
+set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl]
+foreach line [split [read $rc_file] "\n"] {
+    if {[string match "set_wire_rc -clock *" [string trim $line]]} {
+        eval [string trim $line]
+    }
+}
+close $rc_file
 
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -apply_ndr none \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
