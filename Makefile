@@ -31,7 +31,6 @@ PLACE_INPUTS     = $(PROJECT)/flow/config.mk $(PROJECT)/flow/post_resize.tcl $(P
 CTS_INPUTS       = $(PROJECT)/flow/cts.mk $(PROJECT)/flow/clock_trunk.tcl $(PROJECT)/flow/post_cts.tcl
 GRT_INPUTS       = $(PROJECT)/flow/route.mk $(PROJECT)/flow/pre_global_route.tcl $(PROJECT)/flow/sram_antennas.tcl
 ROUTE_INPUTS     = $(PROJECT)/flow/route.mk $(PROJECT)/flow/pre_route.tcl
-FILL_INPUTS      = $(PROJECT)/flow/eco.tcl
 FINAL_INPUTS     = $(PROJECT)/flow/route.mk
 GDS_INPUTS       = $(PROJECT)/Makefile
 
@@ -44,11 +43,10 @@ PLACE_HASH     := $(call content_hash,$(PLACE_INPUTS),$(FLOORPLAN_HASH))
 CTS_HASH       := $(call content_hash,$(CTS_INPUTS),$(PLACE_HASH))
 GRT_HASH       := $(call content_hash,$(GRT_INPUTS),$(CTS_HASH))
 ROUTE_HASH     := $(call content_hash,$(ROUTE_INPUTS),$(GRT_HASH))
-FILL_HASH      := $(call content_hash,$(FILL_INPUTS),$(ROUTE_HASH))
-FINAL_HASH     := $(call content_hash,$(FINAL_INPUTS),$(FILL_HASH))
+FINAL_HASH     := $(call content_hash,$(FINAL_INPUTS),$(ROUTE_HASH))
 GDS_HASH       := $(call content_hash,$(GDS_INPUTS),$(FINAL_HASH))
 
-.PHONY: all synth floorplan place cts grt route fill final gds report-place check-floorplan check-scan \
+.PHONY: all synth floorplan place cts grt route final gds report-place check-floorplan check-scan \
         model-test four-state early bench ci signoff clean
 
 all: gds
@@ -59,7 +57,6 @@ place: $(STAMPS)/place.$(PLACE_HASH)
 cts: $(STAMPS)/cts.$(CTS_HASH)
 grt: $(STAMPS)/grt.$(GRT_HASH)
 route: $(STAMPS)/route.$(ROUTE_HASH)
-fill: $(STAMPS)/fill.$(FILL_HASH)
 final: $(STAMPS)/final.$(FINAL_HASH)
 gds: $(STAMPS)/gds.$(GDS_HASH)
 
@@ -67,7 +64,7 @@ gds: $(STAMPS)/gds.$(GDS_HASH)
 later_stamps = $(foreach stage,$(1),$(STAMPS)/$(stage).*)
 
 $(STAMPS)/synth.$(SYNTH_HASH):
-	rm -f $(call later_stamps,synth floorplan place cts grt route fill final gds)
+	rm -f $(call later_stamps,synth floorplan place cts grt route final gds)
 	$(ORFS) clean_synth
 	$(ORFS) do-yosys-canonicalize
 	$(ORFS) do-yosys
@@ -76,21 +73,21 @@ $(STAMPS)/synth.$(SYNTH_HASH):
 	mkdir -p $(STAMPS) && echo $(SYNTH_HASH) > $@
 
 $(STAMPS)/floorplan.$(FLOORPLAN_HASH): $(STAMPS)/synth.$(SYNTH_HASH)
-	rm -f $(call later_stamps,floorplan place cts grt route fill final gds)
+	rm -f $(call later_stamps,floorplan place cts grt route final gds)
 	$(ORFS) clean_floorplan
 	$(ORFS) do-floorplan
 	test -s $(RESULTS)/2_floorplan.odb
 	echo $(FLOORPLAN_HASH) > $@
 
 $(STAMPS)/place.$(PLACE_HASH): $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
-	rm -f $(call later_stamps,place cts grt route fill final gds)
+	rm -f $(call later_stamps,place cts grt route final gds)
 	$(ORFS) clean_place
 	$(ORFS) do-place
 	test -s $(RESULTS)/3_place.odb
 	echo $(PLACE_HASH) > $@
 
 $(STAMPS)/cts.$(CTS_HASH): $(STAMPS)/place.$(PLACE_HASH)
-	rm -f $(call later_stamps,cts grt route fill final gds)
+	rm -f $(call later_stamps,cts grt route final gds)
 	$(ORFS) clean_cts
 	$(ORFS) do-cts
 	test -s $(RESULTS)/4_cts.odb
@@ -99,29 +96,20 @@ $(STAMPS)/cts.$(CTS_HASH): $(STAMPS)/place.$(PLACE_HASH)
 # Global route keeps its own database, so that detailed routing starts only from a result
 # that has been looked at
 $(STAMPS)/grt.$(GRT_HASH): $(STAMPS)/cts.$(CTS_HASH)
-	rm -f $(call later_stamps,grt route fill final gds)
+	rm -f $(call later_stamps,grt route final gds)
 	$(ORFS) clean_route
 	$(ORFS) do-grt
 	test -s $(RESULTS)/5_1_grt.odb
 	echo $(GRT_HASH) > $@
 
 $(STAMPS)/route.$(ROUTE_HASH): $(STAMPS)/grt.$(GRT_HASH)
-	rm -f $(call later_stamps,route fill final gds)
+	rm -f $(call later_stamps,route final gds)
 	rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb
-	$(ORFS) do-5_2_route
-	test -s $(RESULTS)/5_2_route.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	test -s $(RESULTS)/5_route.odb
 	echo $(ROUTE_HASH) > $@
 
-# Repair on the extracted routed layout (flow/eco.tcl) ahead of the row fill. The routed
-# database stays as it is, so this stage starts again from it.
-$(STAMPS)/fill.$(FILL_HASH): $(STAMPS)/route.$(ROUTE_HASH)
-	rm -f $(call later_stamps,fill final gds)
-	rm -f $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb
-	$(ORFS) PRE_FILLCELL_TCL=$(PROJECT)/flow/eco.tcl do-5_3_fillcell do-5_route do-5_route.sdc
-	test -s $(RESULTS)/5_route.odb
-	echo $(FILL_HASH) > $@
-
-$(STAMPS)/final.$(FINAL_HASH): $(STAMPS)/fill.$(FILL_HASH)
+$(STAMPS)/final.$(FINAL_HASH): $(STAMPS)/route.$(ROUTE_HASH)
 	rm -f $(call later_stamps,final gds)
 	$(ORFS) clean_finish
 	$(ORFS) do-finish

@@ -115,15 +115,22 @@ for {set index 0} {$index <= $segments} {incr index} {
 }
 set tap_net $previous
 
-# Every load moves to the tap net. The engine clock gates hang from it but stay where placement
-# put them, beside their registers: the tree builder then buffers the way from the tap to each
-# gate. (Gates fixed at the tap gave each gated tree the whole way to its registers, and a CLK
-# latency of 4.4 to 5.2 ns before any routing; gates moved to the tap and left free were moved
-# back by the tree builder after it had built their tree, leaving unbuffered 1 mm wires and
-# 0.73 ns slews at their clock pins.)
+# Every load moves to the tap net, and the engine clock gates are set at the tap, so that the
+# tree builder builds each gate's tree from there. After building, the tree builder moves each
+# gate beside its registers, so a gate's clock pin ends on a long wire from the tap tree (up to
+# 0.73 ns of slew at the slow corner in run flow_1003, within the Liberty limit). Two other
+# ways were tried on the placed design of this netlist and gave later trees: gates fixed at the
+# tap (4.4 to 5.2 ns of CLK latency) and gates left beside their registers (latest branch mean
+# 4.4 ns), because either way a tree then spans the die twice.
+set gate_offset 0
 foreach iterm $root_loads {
     $iterm disconnect
     $iterm connect $tap_net
+    set inst [$iterm getInst]
+    if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+        $inst setLocation [expr {$tap_x + $gate_offset}] [expr {$tap_y + [ord::microns_to_dbu 4.0]}]
+        set gate_offset [expr {$gate_offset + [[$inst getMaster] getWidth]}]
+    }
 }
 utl::info FLW 922 [format "Trunk of %d sg13g2_buf_16, %.0f um from the pad to the tap at (%.1f, %.1f)" \
     [expr {$segments + 1}] [ord::dbu_to_microns $trunk_length] \

@@ -5,6 +5,60 @@ set ::clock_tree_built 1
 source $::env(MADANGA_SDC)
 estimate_parasitics -placement
 
+# Liberty allows a fanout of 8 on clock nets too, and the tree builder leaves some roots of
+# small trees with 16. Each such buffer's loads are split: the farther half moves behind a new
+# buffer beside them.
+proc split_clock_fanout {limit} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_* [$inst getName]]} {
+            continue
+        }
+        set output [$inst findITerm X]
+        set net [$output getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [$iterm getAvgXY] found x y
+                lappend loads [list $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            }
+        }
+        if {[llength $loads] <= $limit} {
+            continue
+        }
+        lassign [$output getAvgXY] found x0 y0
+        set loads [lsort -command [list by_distance $x0 $y0] $loads]
+        set far [lrange $loads [expr {[llength $loads] / 2}] end]
+        set sum_x 0
+        set sum_y 0
+        foreach load $far {
+            set sum_x [expr {$sum_x + [lindex $load 0]}]
+            set sum_y [expr {$sum_y + [lindex $load 1]}]
+        }
+        set cx [ord::dbu_to_microns [expr {$sum_x / [llength $far]}]]
+        set cy [ord::dbu_to_microns [expr {$sum_y / [llength $far]}]]
+        insert_buffer -buffer_cell sg13g2_buf_16 -net [$net getName] \
+            -load_pins [lmap load $far {lindex $load 2}] \
+            -location [list $cx $cy] \
+            -buffer_name "clkbuf_split_$count" -net_name "clknet_split_$count"
+        incr count
+    }
+    return $count
+}
+
+proc by_distance {x0 y0 a b} {
+    set da [expr {abs([lindex $a 0] - $x0) + abs([lindex $a 1] - $y0)}]
+    set db [expr {abs([lindex $b 0] - $x0) + abs([lindex $b 1] - $y0)}]
+    return [expr {$da < $db ? -1 : ($da > $db ? 1 : 0)}]
+}
+
+utl::info FLW 946 "[split_clock_fanout 8] clock buffers over a fanout of 8 split"
+estimate_parasitics -placement
+
 # Branch latencies at the slow corner
 # The tree builder balances each listed net on its own, so a gated branch arrives one gate and
 # a few buffer levels after the registers that hang straight from the tap, and SRAMs arrive
