@@ -271,6 +271,23 @@ utl::info FLW 943 [format "CLK latency %.3f to %.3f ns over %d sinks at the slow
 
 # Repair at both corners
 repair_timing_helper -setup
+
+# Setup repair can string dozens of rebuffer cells along one side path and still miss it: on
+# this netlist 45 of them in a row left u_core.u_bq.y_fb[0] at -3.4 ns. Every rebuffer cell is
+# taken out again, and a second pass repairs without new buffers.
+set rebuffers {}
+foreach inst [$block getInsts] {
+    if {[string match rebuffer* [$inst getName]]} {
+        lappend rebuffers [$inst getName]
+    }
+}
+if {[llength $rebuffers] > 0} {
+    remove_buffers {*}$rebuffers
+}
+utl::info FLW 947 "[llength $rebuffers] rebuffer cells taken out after the first setup repair"
+estimate_parasitics -placement
+repair_timing_helper -setup -skip_buffering
+
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
