@@ -32,7 +32,7 @@ CTS_INPUTS       = $(PROJECT)/flow/cts.mk $(PROJECT)/flow/clock_trunk.tcl $(PROJ
 GRT_INPUTS       = $(PROJECT)/flow/route.mk $(PROJECT)/flow/pre_global_route.tcl $(PROJECT)/flow/sram_antennas.tcl
 ROUTE_INPUTS     = $(PROJECT)/flow/route.mk $(PROJECT)/flow/pre_route.tcl
 FINAL_INPUTS     = $(PROJECT)/flow/route.mk
-GDS_INPUTS       = $(PROJECT)/Makefile
+GDS_INPUTS       = $(PROJECT)/Makefile $(PROJECT)/scripts/metal_fill.drc
 
 # Hash of a stage: its own inputs and the hash of the stage before
 content_hash = $(firstword $(shell (echo '$(2)'; cat $(1)) | sha256sum))
@@ -116,22 +116,26 @@ $(STAMPS)/final.$(FINAL_HASH): $(STAMPS)/route.$(ROUTE_HASH)
 	test -s $(RESULTS)/6_final.odb
 	echo $(FINAL_HASH) > $@
 
-# GDS from the final database, then the seal ring round the die and metal fill inside it.
-# The kit's fill of Activ and poly does not finish on a die of this size, so only the metals
-# are filled.
+# GDS from the final database, then the seal ring round the die and metal fill inside it: the
+# kit's fill on TopMetal1 and TopMetal2, and scripts/metal_fill.drc on Metal1 to Metal5, whose
+# tighter pitch the 800 um windows of the core need. The kit's fill of Activ and GatPoly had not
+# ended after 40 minutes on this die, so those layers get no fill.
 KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_SCRIPTS = $(KIT_KLAYOUT)/tech/scripts
 DIE_SIZE    = 2368.0
 KLAYOUT_KIT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz
 
 $(STAMPS)/gds.$(GDS_HASH): $(STAMPS)/final.$(FINAL_HASH)
-	rm -f $(call later_stamps,gds) $(RESULTS)/6_final.gds $(RESULTS)/6_1_merged.gds $(RESULTS)/6_sealed.gds
+	rm -f $(call later_stamps,gds) $(RESULTS)/6_final.gds $(RESULTS)/6_1_merged.gds \
+	    $(RESULTS)/6_sealed.gds $(RESULTS)/6_top_filled.gds
 	$(ORFS) do-gds
 	mv $(RESULTS)/6_final.gds $(RESULTS)/6_merged.gds
 	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) \
 	    -rd input=$(RESULTS)/6_merged.gds -rd output=$(RESULTS)/6_sealed.gds
-	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd output_file=$(RESULTS)/6_final.gds \
-	    $(RESULTS)/6_sealed.gds
+	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd no_metal \
+	    -rd output_file=$(RESULTS)/6_top_filled.gds $(RESULTS)/6_sealed.gds
+	klayout -b -r $(PROJECT)/scripts/metal_fill.drc -rd input=$(RESULTS)/6_top_filled.gds \
+	    -rd output=$(RESULTS)/6_final.gds -rd topcell=madanga
 	test -s $(RESULTS)/6_final.gds
 	echo $(GDS_HASH) > $@
 

@@ -1,0 +1,39 @@
+# Metal fill for Metal1 to Metal5 (KLayout DRC script)
+#
+#   klayout -b -r scripts/metal_fill.drc -rd input=IN.gds -rd output=OUT.gds -rd topcell=TOP
+#
+# The kit's own fill spaces its squares 1.5 to 2 um apart, which left Metal2 to Metal5 at
+# 16 to 24% in some 800 um windows of the core, against 25% (rules M2Fil.h to M5Fil.h). This
+# fill keeps the kit's rules (filler at least 1 um wide, 0.42 um from other filler and from
+# the layer's own shapes, 1 um from TRANS) with a tighter pitch: 3 um squares where they fit,
+# then 4.5 by 1 um bars across and along, then 1 um squares in what is left, 0.42 um apart.
+
+source($input, $topcell)
+
+seal = input(39, 0)
+trans = input(26, 0)
+no_filler = input(160, 0)
+if seal.is_empty?
+  raise "metal_fill: no seal ring (39/0) in #{$input}"
+end
+inside = seal.holes
+
+layers = [[8, "Metal1"], [10, "Metal2"], [30, "Metal3"], [50, "Metal4"], [67, "Metal5"]]
+layers.each do |number, name|
+  drawn = input(number, 0)
+  filler = input(number, 22)
+  blocked = drawn.sized(0.42) | filler.sized(0.42) | trans.sized(1.0) | input(number, 23) |
+            input(number, 24) | no_filler
+  region = inside - blocked
+  large = fill_pattern("#{name}_fill_3").shape(number, 22, box(0.0, 0.0, 3.0, 3.0))
+  across = fill_pattern("#{name}_fill_h").shape(number, 22, box(0.0, 0.0, 4.5, 1.0))
+  along = fill_pattern("#{name}_fill_v").shape(number, 22, box(0.0, 0.0, 1.0, 4.5))
+  small = fill_pattern("#{name}_fill_1").shape(number, 22, box(0.0, 0.0, 1.0, 1.0))
+  left = region.fill_with_left(large, hstep(3.6), vstep(3.6))
+  left = left.fill_with_left(across, hstep(4.92), vstep(1.42), multi_origin)
+  left = left.fill_with_left(along, hstep(1.42), vstep(4.92), multi_origin)
+  left.fill(small, hstep(1.42), vstep(1.42), multi_origin)
+end
+
+# The fill cells are placed in the source layout, which is written out whole
+source.layout.write($output)
