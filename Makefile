@@ -116,10 +116,10 @@ $(STAMPS)/final.$(FINAL_HASH): $(STAMPS)/route.$(ROUTE_HASH)
 	test -s $(RESULTS)/6_final.odb
 	echo $(FINAL_HASH) > $@
 
-# GDS from the final database, then the seal ring round the die and metal fill inside it: the
-# kit's fill on TopMetal1 and TopMetal2, and scripts/metal_fill.drc on Metal1 to Metal5, whose
-# tighter pitch the 800 um windows of the core need. The kit's fill of Activ and GatPoly had not
-# ended after 40 minutes on this die, so those layers get no fill.
+# GDS from the final database, then the seal ring round the die and fill inside it: the kit's
+# fill on Activ, GatPoly, TopMetal1 and TopMetal2 (about 20 minutes and 18 GB on this die), and
+# scripts/metal_fill.drc on Metal1 to Metal5, whose tighter pitch the 800 um windows of the
+# core need.
 KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_SCRIPTS = $(KIT_KLAYOUT)/tech/scripts
 DIE_SIZE    = 2368.0
@@ -132,7 +132,7 @@ $(STAMPS)/gds.$(GDS_HASH): $(STAMPS)/final.$(FINAL_HASH)
 	mv $(RESULTS)/6_final.gds $(RESULTS)/6_merged.gds
 	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) \
 	    -rd input=$(RESULTS)/6_merged.gds -rd output=$(RESULTS)/6_sealed.gds
-	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd no_metal \
+	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd no_metal \
 	    -rd output_file=$(RESULTS)/6_top_filled.gds $(RESULTS)/6_sealed.gds
 	klayout -b -r $(PROJECT)/scripts/metal_fill.drc -rd input=$(RESULTS)/6_top_filled.gds \
 	    -rd output=$(RESULTS)/6_final.gds -rd topcell=madanga
