@@ -5,3 +5,4 @@ cts_0913,2026-12-25 09:13,4667890,clock tree,-0.530,-7.2,0.057,not run,not run,n
 grt_0920,2026-12-25 09:20,4667890,global route (failed),not run,not run,not run,61 (GRT-0116),not run,not run,"reserves 0.45 / 0.3; see clock_tree_0913"
 flow_1003,2026-12-25 10:03,3237262,detailed route (failed in antenna repair),-0.122,-2.819,0.055,0,0 router markers,not run,"placed -0.125 ns after repair; CLK latency 3.447 to 3.982 ns; four chains of 1,891 flops; see flow_1003"
 flow_1058,2026-12-25 10:58,64bda8b,final report (GDS streaming at session end),-11.07,-5078.85,-1.18,0,0 router markers (KLayout deck not run),not run,"routed; 0 antenna violations; no repair after routing, so long host-bus nets on buf_1 drivers; see flow_1058"
+signoff_1058,2026-12-25 12:12,64bda8b,whole sign-off of flow_1058,-13.004,not read,-2.725,not run,"20 (6 density rules)",976267,"SIGNOFF FAIL; LVS pass; see signoff_1058"
