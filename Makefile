@@ -47,7 +47,7 @@ FINAL_HASH     := $(call content_hash,$(FINAL_INPUTS),$(ROUTE_HASH))
 GDS_HASH       := $(call content_hash,$(GDS_INPUTS),$(FINAL_HASH))
 
 .PHONY: all synth floorplan place cts grt route final gds report-place check-floorplan check-scan \
-        model-test four-state early bench ci signoff clean
+        model-test four-state early bench ci signoff own-checks clean
 
 all: gds
 
@@ -194,8 +194,13 @@ OWN_CHECKS ?= \
 signoff:
 	rm -rf $(WORK)
 	$(MAKE) gds
+	status=0; signoff run signoff/madanga.toml --record --out $(SIGNED) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+# The project's own checks on the built layout, once a whole sign-off run has left its parasitics
+own-checks:
 	status=0; checks='$(OWN_CHECKS)'; \
-	signoff run signoff/madanga.toml --out build/signoff/madanga || status=1; \
 	IFS=';'; for check in $$checks; do sh -c "$$check" || status=1; done; \
 	exit $$status
 
