@@ -8,3 +8,10 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
 source $::env(DESIGN_DIR)/sram_antennas.tcl
+
+# Repair on estimated wires after the tree stage, which added clock buffers, balancing cells and
+# hold buffers since placement's repair
+estimate_parasitics -placement
+repair_design_helper
+detailed_placement
+check_placement -verbose

@@ -8,9 +8,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
-# Repair runs again on global-route parasitics. Without it, the first routed layout (run
-# flow_1058) read setup -11.07 ns after routing: nets that placement estimates had judged short
-# enough were left on sg13g2_buf_1 with 0.3 pF of routed wire and 2 ns slews.
+# No repair on global-route parasitics: on this chip its repair_design took 20 minutes, and the
+# incremental global route after it had not ended 18 minutes later (FastRoute's maze routing
+# of the changed nets). The estimates carry the extracted capacitance instead (parasitics.tcl),
+# and repair_design runs once more on them ahead of global routing (pre_global_route.tcl).
+export SKIP_INCREMENTAL_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/pre_route.tcl
 
