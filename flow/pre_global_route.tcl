@@ -1,17 +1,21 @@
-# Routing capacity and SRAM diodes ahead of global routing
-
-# The floorplan's reserves (0.65 on Metal2, 0.5 on Metal3) left 2,247 edges over capacity,
-# 1,326 of them on Metal3 in the lane channels, so the router gets more of both layers here
-set_global_routing_layer_adjustment Metal2 0.45
-set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
-
-source $::env(DESIGN_DIR)/sram_antennas.tcl
+# Routing capacity, repair and SRAM diodes ahead of global routing
 
 # Repair on estimated wires after the tree stage, which added clock buffers, balancing cells and
-# hold buffers since placement's repair
+# hold buffers since placement's repair. It runs ahead of the SRAM diodes, so that no buffer
+# separates a diode from the SRAM input that it protects.
 estimate_parasitics -placement
 repair_design_helper
 detailed_placement
 check_placement -verbose
+
+# The floorplan's reserves (0.65 on Metal2, 0.5 on Metal3) left 2,247 edges over capacity,
+# 1,326 of them on Metal3 in the lane channels. Reserves of 0.45 and 0.3 routed flow_1058, but
+# left 92 edges over capacity once the tree stage had added 2,191 hold buffers and 440
+# balancing cells, in the lane channels and along the core's east edge; the stage's last
+# incremental route then stops on them (GRT-0116), so the router gets more of both layers.
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+source $::env(DESIGN_DIR)/sram_antennas.tcl
