@@ -2,9 +2,9 @@
 
 # Signals stay on Metal2 to Metal5 (config.mk), TopMetal1 and TopMetal2 carry power
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
-# Global routing may end with a little overflow, which detailed routing clears: the tree, 2,191
-# hold buffers and 440 balancing cells left 82 overflowing edges in the lane channels and at the
-# core's east edge (8 of them at zero capacity), against a total usage of 20%.
+# The first global route may end with overflow and still write its congestion report, but the
+# stage's last incremental route stops on any overflow (GRT-0116), so the reserves in
+# pre_global_route.tcl must leave none (they left 82 and 92 edges at 0.45 and 0.3).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
