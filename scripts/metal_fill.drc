@@ -18,8 +18,12 @@ if seal.is_empty?
 end
 inside = seal.holes
 
-layers = [[8, "Metal1"], [10, "Metal2"], [30, "Metal3"], [50, "Metal4"], [67, "Metal5"]]
-layers.each do |number, name|
+# Layer, name and pitch of the 3 um squares. Metal4 and Metal5 carry most of the routing over
+# the open areas and the SRAMs, and at a 3.6 um pitch they reached 63.1% and 64.0% over the die
+# against the 60% maximum (rules M4.k and M5.k, run signoff_1239), so their squares stand wider.
+layers = [[8, "Metal1", 3.6], [10, "Metal2", 3.6], [30, "Metal3", 3.6], [50, "Metal4", 5.0],
+          [67, "Metal5", 5.0]]
+layers.each do |number, name, pitch|
   drawn = input(number, 0)
   filler = input(number, 22)
   blocked = drawn.sized(0.42) | filler.sized(0.42) | trans.sized(1.0) | input(number, 23) |
@@ -29,7 +33,7 @@ layers.each do |number, name|
   across = fill_pattern("#{name}_fill_h").shape(number, 22, box(0.0, 0.0, 4.5, 1.0))
   along = fill_pattern("#{name}_fill_v").shape(number, 22, box(0.0, 0.0, 1.0, 4.5))
   small = fill_pattern("#{name}_fill_1").shape(number, 22, box(0.0, 0.0, 1.0, 1.0))
-  left = region.fill_with_left(large, hstep(3.6), vstep(3.6))
+  left = region.fill_with_left(large, hstep(pitch), vstep(pitch))
   left = left.fill_with_left(across, hstep(4.92), vstep(1.42), multi_origin)
   left = left.fill_with_left(along, hstep(1.42), vstep(4.92), multi_origin)
   left.fill(small, hstep(1.42), vstep(1.42), multi_origin)
