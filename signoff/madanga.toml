@@ -175,12 +175,6 @@ modes = ["func", "bist"]
 reason = "rst_n clears the TAP's SCAN_MODE and MBIST enables, which load only in Update-IR, so a release outside that state leaves them cleared"
 
 [[crossing]]
-scheme = "static"
-from = ["scan_in"]
-modes = ["func", "bist"]
-reason = "scan_in is cut in function and memory BIST, where scan_en is low and the scan flops take their functional input"
-
-[[crossing]]
 scheme = "other"
 from = ["trst_n"]
 reason = "trst_n resets the TAP and its DONE synchronizer as IEEE 1149.1 asks, and TMS stays high around the release, so the controller stays in Test-Logic-Reset"
