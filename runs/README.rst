@@ -32,3 +32,7 @@ each row has a record of its own (``NAME.rst``) with the tool's lines, the diagn
 
 A figure that the run did not produce reads "not run".
 Timing before the clock tree is built uses ideal clocks and wires estimated from placement.
+
+``signoff.csv`` is written by ``signoff run signoff/madanga.toml --record`` (the sign-off
+command), which stores the figures of a whole run there for later runs to compare against; it
+is not edited by hand.

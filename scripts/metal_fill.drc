@@ -7,6 +7,8 @@
 # fill keeps the kit's rules (filler at least 1 um wide, 0.42 um from other filler and from
 # the layer's own shapes, 1 um from TRANS) with a tighter pitch: 3 um squares where they fit,
 # then 4.5 by 1 um bars across and along, then 1 um squares in what is left, 0.42 um apart.
+# Every lattice is anchored at the origin, so that each shape stays on the 5 nm grid (with
+# freely chosen origins, sign-off found 73,963 filler markers off the grid in run signoff_1239).
 
 source($input, $topcell)
 
@@ -33,10 +35,10 @@ layers.each do |number, name, pitch|
   across = fill_pattern("#{name}_fill_h").shape(number, 22, box(0.0, 0.0, 4.5, 1.0))
   along = fill_pattern("#{name}_fill_v").shape(number, 22, box(0.0, 0.0, 1.0, 4.5))
   small = fill_pattern("#{name}_fill_1").shape(number, 22, box(0.0, 0.0, 1.0, 1.0))
-  left = region.fill_with_left(large, hstep(pitch), vstep(pitch))
-  left = left.fill_with_left(across, hstep(4.92), vstep(1.42), multi_origin)
-  left = left.fill_with_left(along, hstep(1.42), vstep(4.92), multi_origin)
-  left.fill(small, hstep(1.42), vstep(1.42), multi_origin)
+  left = region.fill_with_left(large, hstep(pitch), vstep(pitch), origin(0.0, 0.0))
+  left = left.fill_with_left(across, hstep(4.92), vstep(1.42), origin(0.0, 0.0))
+  left = left.fill_with_left(along, hstep(1.42), vstep(4.92), origin(0.0, 0.0))
+  left.fill(small, hstep(1.42), vstep(1.42), origin(0.0, 0.0))
 end
 
 # The fill cells are placed in the source layout, which is written out whole
