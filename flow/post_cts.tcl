@@ -6,8 +6,10 @@ source $::env(MADANGA_SDC)
 estimate_parasitics -placement
 
 # Liberty allows a fanout of 8 on clock nets too, and the tree builder leaves some roots of
-# small trees with 16. Each such buffer's loads are split: the farther half moves behind a new
-# buffer beside them.
+# small trees with 16. Each such buffer keeps its nearest loads and hands the rest, in groups
+# taken by direction round it, to new buffers beside them, so that no net keeps more than the
+# limit with the new buffers counted (halving left the new buffer as a ninth load on five roots
+# in run signoff_1239).
 proc split_clock_fanout {limit} {
     set block [ord::get_db_block]
     set count 0
@@ -27,25 +29,40 @@ proc split_clock_fanout {limit} {
                 lappend loads [list $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
             }
         }
-        if {[llength $loads] <= $limit} {
+        set n [llength $loads]
+        if {$n <= $limit} {
             continue
         }
+        # The fewest new buffers g for which the kept loads and the moved groups all fit:
+        # (limit - g) loads kept, and g groups of at most limit loads each
+        set groups 1
+        while {($limit - $groups) + $groups * $limit < $n} {
+            incr groups
+        }
+        set keep [expr {$limit - $groups}]
         lassign [$output getAvgXY] found x0 y0
         set loads [lsort -command [list by_distance $x0 $y0] $loads]
-        set far [lrange $loads [expr {[llength $loads] / 2}] end]
-        set sum_x 0
-        set sum_y 0
-        foreach load $far {
-            set sum_x [expr {$sum_x + [lindex $load 0]}]
-            set sum_y [expr {$sum_y + [lindex $load 1]}]
+        set far [lrange $loads $keep end]
+        set far [lsort -real -index 3 [lmap load $far {
+            linsert $load end [expr {atan2([lindex $load 1] - $y0, [lindex $load 0] - $x0)}]
+        }]]
+        set size [expr {int(ceil(double([llength $far]) / $groups))}]
+        for {set first 0} {$first < [llength $far]} {incr first $size} {
+            set group [lrange $far $first [expr {$first + $size - 1}]]
+            set sum_x 0
+            set sum_y 0
+            foreach load $group {
+                set sum_x [expr {$sum_x + [lindex $load 0]}]
+                set sum_y [expr {$sum_y + [lindex $load 1]}]
+            }
+            set cx [ord::dbu_to_microns [expr {$sum_x / [llength $group]}]]
+            set cy [ord::dbu_to_microns [expr {$sum_y / [llength $group]}]]
+            insert_buffer -buffer_cell sg13g2_buf_16 -net [$net getName] \
+                -load_pins [lmap load $group {lindex $load 2}] \
+                -location [list $cx $cy] \
+                -buffer_name "clkbuf_split_$count" -net_name "clknet_split_$count"
+            incr count
         }
-        set cx [ord::dbu_to_microns [expr {$sum_x / [llength $far]}]]
-        set cy [ord::dbu_to_microns [expr {$sum_y / [llength $far]}]]
-        insert_buffer -buffer_cell sg13g2_buf_16 -net [$net getName] \
-            -load_pins [lmap load $far {lindex $load 2}] \
-            -location [list $cx $cy] \
-            -buffer_name "clkbuf_split_$count" -net_name "clknet_split_$count"
-        incr count
     }
     return $count
 }
@@ -56,7 +73,7 @@ proc by_distance {x0 y0 a b} {
     return [expr {$da < $db ? -1 : ($da > $db ? 1 : 0)}]
 }
 
-utl::info FLW 946 "[split_clock_fanout 8] clock buffers over a fanout of 8 split"
+utl::info FLW 946 "[split_clock_fanout 8] buffers added to split clock nets over a fanout of 8"
 estimate_parasitics -placement
 
 # Branch latencies at the slow corner
