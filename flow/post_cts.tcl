@@ -5,6 +5,48 @@ set ::clock_tree_built 1
 source $::env(MADANGA_SDC)
 estimate_parasitics -placement
 
+# The tree builder builds each gate's tree from the tap and then moves the gate beside its
+# registers, so the gate's own output (sg13g2_slgcp_1, the kit's only clock gate) drives the wire
+# back to its tree: 145 fF at a 0.92 ns slew and 0.84 ns of gate delay behind the FxLMS gate, and
+# up to 1.07 ns of slew at the lane gates (run signoff_1239). A gate whose loads lie over 40 um
+# away gets a sg13g2_buf_16 beside its output, which drives that wire in its place.
+proc buffer_clock_gates {reach} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set output [$inst findITerm GCLK]
+        set net [$output getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        lassign [$output getAvgXY] found x0 y0
+        set loads {}
+        set far 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [$iterm getAvgXY] found x y
+                if {abs($x - $x0) + abs($y - $y0) > [ord::microns_to_dbu $reach]} {
+                    set far 1
+                }
+                lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+        if {!$far} {
+            continue
+        }
+        insert_buffer -buffer_cell sg13g2_buf_16 -net [$net getName] -load_pins $loads \
+            -location [list [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0]] \
+            -buffer_name "clkbuf_gate_$count" -net_name "clknet_gate_$count"
+        incr count
+    }
+    return $count
+}
+
+utl::info FLW 948 "[buffer_clock_gates 40.0] clock gates get a buffer for their long output wire"
+
 # Liberty allows a fanout of 8 on clock nets too, and the tree builder leaves some roots of
 # small trees with 16. Each such buffer keeps its nearest loads and hands the rest, in groups
 # taken by direction round it, to new buffers beside them, so that no net keeps more than the
@@ -124,9 +166,9 @@ proc branch_mean {branch latency} {
     return [expr {$count ? $sum / $count : -1.0}]
 }
 
-# Root buffers below a net, through tree buffers and gates. A root is a buffer with no gate
-# below it, so the tree builder's separate trees for registers and for SRAMs behind one gate
-# are two roots. The dummy loads that the tree builder adds have no output net and are left out.
+# Root buffers below a net, through tree buffers, gates and the gates' own buffers. A root is
+# a buffer with no gate below it, so the tree builder's separate trees for registers and for
+# SRAMs behind one gate are two roots. The dummy loads that the tree builder adds have no output net and are left out.
 proc tree_roots {net} {
     set roots {}
     foreach iterm [$net getITerms] {
@@ -142,7 +184,7 @@ proc tree_roots {net} {
         if {[string match sg13g2_slgcp_* $master]} {
             lappend roots {*}[tree_roots $output]
         } elseif {[string match sg13g2_buf_* $master]} {
-            if {[has_gate $output]} {
+            if {[has_gate $output] || [string match clkbuf_gate_* [$inst getName]]} {
                 lappend roots {*}[tree_roots $output]
             } else {
                 lappend roots $inst

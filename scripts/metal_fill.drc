@@ -7,6 +7,8 @@
 # fill keeps the kit's rules (filler at least 1 um wide, 0.42 um from other filler and from
 # the layer's own shapes, 1 um from TRANS) with a tighter pitch: 3 um squares where they fit,
 # then 4.5 by 1 um bars across and along, then 1 um squares in what is left, 0.42 um apart.
+# Each lattice's tiles keep their full pitch from the tiles laid before them, so the shapes of
+# later lattices stand at least 0.42 um from earlier ones.
 # Every lattice is anchored at the origin, so that each shape stays on the 5 nm grid (with
 # freely chosen origins, sign-off found 73,963 filler markers off the grid in run signoff_1239).
 
@@ -25,6 +27,8 @@ inside = seal.holes
 # against the 60% maximum (rules M4.k and M5.k, run signoff_1239), so their squares stand wider.
 layers = [[8, "Metal1", 3.6], [10, "Metal2", 3.6], [30, "Metal3", 3.6], [50, "Metal4", 5.0],
           [67, "Metal5", 5.0]]
+offsets = [[0.0, 0.0], [0.71, 0.0], [0.0, 0.71], [0.71, 0.71], [0.355, 0.355], [1.065, 0.355],
+           [0.355, 1.065], [1.065, 1.065]]
 layers.each do |number, name, pitch|
   drawn = input(number, 0)
   filler = input(number, 22)
@@ -37,8 +41,17 @@ layers.each do |number, name, pitch|
   small = fill_pattern("#{name}_fill_1").shape(number, 22, box(0.0, 0.0, 1.0, 1.0))
   left = region.fill_with_left(large, hstep(pitch), vstep(pitch), origin(0.0, 0.0))
   left = left.fill_with_left(across, hstep(4.92), vstep(1.42), origin(0.0, 0.0))
-  left = left.fill_with_left(along, hstep(1.42), vstep(4.92), origin(0.0, 0.0))
-  left.fill(small, hstep(1.42), vstep(1.42), origin(0.0, 0.0))
+  # On Metal1 to Metal3, bars along and small squares then go again at seven more origins, each
+  # on the 5 nm grid, in what the lattices before them left: anchored at one origin only, Metal2
+  # fell from 23.66% to 21.2% in its worst 800 um window (run signoff_1239 and own measurement).
+  # Metal4 and Metal5, near their maximum over the die, keep one origin.
+  origins = pitch < 5.0 ? offsets : offsets.first(1)
+  origins.each do |ox, oy|
+    left = left.fill_with_left(along, hstep(1.42), vstep(4.92), origin(ox, oy))
+  end
+  origins.each do |ox, oy|
+    left = left.fill_with_left(small, hstep(1.42), vstep(1.42), origin(ox, oy))
+  end
 end
 
 # The fill cells are placed in the source layout, which is written out whole
