@@ -11,5 +11,5 @@ gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Shape Types/*" visible true
 save_image -area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}] \
-    -width 1400 $::env(PICTURE)
+    -width 800 $::env(PICTURE)
 exit
