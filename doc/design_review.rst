@@ -84,19 +84,20 @@ covers the case.
        slow corner.
      - minor
      - About 1,000 delay cells are budgeted for hold repair at the SRAM inputs.
-     - hold at the slow and fast corners in sign-off. Run signoff_1239 (layout of flow_1239):
-       not met, 69 of 910 SRAM input pins miss hold at the fast corner (worst -0.45 ns at
-       ``u_core.u_bq.u_coef_ram.u_macro/A_DIN[0]``) and 58 at the slow corner (-0.76 ns)
+     - hold at the slow and fast corners in sign-off. Run signoff_1923 (``make signoff``,
+       layout of flow_1923): not met, 75 of 910 SRAM input pins miss hold at the fast corner
+       (worst -0.51 ns) and 46 at the slow corner (worst -0.80 ns), both at
+       ``u_core.u_bq.u_coef_ram.u_macro/A_DIN[11]``; in signoff_1239, 69 and 58
    * - R10
      - Metal5 runs horizontally and the SRAM strips block Metal1 to Metal4, so no signal can cross
        the lane stack from north to south.
      - minor
      - A 60 um corridor west of the stack carries that traffic.
-     - floorplan check (corridor kept free); routing runs flow_1058 and flow_1239 (no overflow,
-       no router marker). The detours remain a timing problem: nets that join cells on both
-       sides of the stack carry 0.3 to 0.4 pF of routed wire that placement estimates did not
-       see, and hold the worst setup path of flow_1239 (-9.42 ns, ``u_core.u_lms.host_busy`` to
-       ``model_addr[3]``)
+     - floorplan check (corridor kept free); routing runs flow_1058, flow_1239 and flow_1923
+       (no overflow, no router marker). The detours remain a timing problem: nets that join
+       cells on both sides of the stack carry 0.3 to 0.4 pF of routed wire that placement
+       estimates did not see, and hold the worst setup path of flow_1239 and of signoff_1923
+       (-12.58 ns, ``u_core.u_lms.host_busy`` to ``model_addr[3]``)
    * - R11
      - LANES of 2 or 4 changes the SRAM count and does not fit this floorplan.
      - minor
@@ -112,9 +113,9 @@ covers the case.
      - A four-phase write handshake cannot complete, because no SCLK edge follows the frame.
      - minor
      - A holding register that CS_N does not clear, and a toggle request synchronized into CLK.
-     - ``+test=spi`` (back-to-back write frames at 20 MHz), on the RTL and, in run
-       signoff_1239, on the final netlist of flow_1239 with its SRAMs started at ones and at
-       three random fills (gatesim, 20 of 20 items passed)
+     - ``+test=spi`` (back-to-back write frames at 20 MHz), on the RTL and, in runs
+       signoff_1239 and signoff_1923, on the final netlists of flow_1239 and flow_1923 with
+       their SRAMs started at ones and at three random fills (gatesim, 20 of 20 items passed)
    * - R14
      - A rounded y in the transposed state update amplifies rounding noise by about 80 dB in a
        100 Hz section at 384 kHz.
@@ -145,8 +146,9 @@ covers the case.
      - serious
      - At every start the engine clears the history, and the weights unless the host wrote them
        or a pass kept them since the last reset or MBIST (WEIGHTS_KEPT).
-     - ``+test=workload`` and ``+test=mbist``, on the RTL and, in run signoff_1239, on the
-       final netlist with its SRAMs started at ones and at three random fills
+     - ``+test=workload`` and ``+test=mbist``, on the RTL and, in runs signoff_1239 and
+       signoff_1923, on the final netlist with its SRAMs started at ones and at three random
+       fills
    * - S2
      - A 1% microphone offset drives the weights in one direction, because the update has no
        leak and the ear carries no DC, and the output clips within 20 s.
@@ -172,9 +174,9 @@ covers the case.
        CLK-domain paths could fail hold on good dies.
      - serious
      - A capture timing run (25 MHz, setup and hold at all corners, no crossing exceptions).
-     - ``scripts/capture_timing.tcl`` with its own capture SDC, on the layout of flow_1239
-       with the extracted parasitics of signoff_1239: not met, setup -1.46 ns (``rst_n`` to a
-       clear pin) and hold -0.90 ns (a path that misses hold in function mode too); the
+     - ``scripts/capture_timing.tcl`` with its own capture SDC, in ``make signoff`` (run
+       signoff_1923, layout of flow_1923): not met, setup -1.38 ns (``rst_n`` to a clear pin)
+       and hold -0.89 ns (a path that misses hold in function mode too); the
        tester's input changes are taken one shift period after the capture edge (Integration
        notes, section "Scan test")
    * - S6

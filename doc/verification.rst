@@ -273,8 +273,8 @@ rest.
      - the placed database
 
 ``make own-checks`` runs them all on a built layout once a whole sign-off run has left its
-extracted parasitics. Measured figures are in the run records; run signoff_1239 lists those of
-the layout of flow_1239.
+extracted parasitics, and ``make signoff`` runs it after the sign-off. Measured figures are in
+the run records; run signoff_1923 lists those of the layout of flow_1923.
 
 Known weaknesses
 ----------------
@@ -293,9 +293,10 @@ Known weaknesses
   its bar, and 19 of 20 in control logic. The five survivors change nothing seen at the pins in
   function mode: a one-cycle earlier release of the SPI reset, a clock gate's scan enable, a
   redundant load condition, the hold value of a weight read register that nothing reads after
-  its load cycle, and a redundant term of the mute condition. In run signoff_1239 the ten runs
-  also passed on the synthesis netlist and on the final netlist of flow_1239, with the SRAMs
-  started at ones and at three random fills (gatesim, 20 of 20 items).
+  its load cycle, and a redundant term of the mute condition. In runs signoff_1239 and
+  signoff_1923 the ten runs also passed on the synthesis netlist and on the final netlists of
+  flow_1239 and flow_1923, with the SRAMs started at ones and at three random fills (gatesim,
+  20 of 20 items).
 * The scan capture timing takes the tester's changes of the other primary inputs one shift
   period after the capture edge (Integration notes, section "Scan test"). No testbench holds the
   test program to that; a program that changes them at the capture edge is not covered.

@@ -8,3 +8,6 @@ flow_1058,2026-12-25 10:58,64bda8b,final report (GDS streaming at session end),-
 signoff_1058,2026-12-25 12:12,64bda8b,whole sign-off of flow_1058,-13.004,not read,-2.725,not run,"20 (6 density rules)",976267,"SIGNOFF FAIL; LVS pass; see signoff_1058"
 flow_1239,2026-12-25 12:39,d03106c,GDS with seal ring and fill,-9.42,-459.94,-1.48,0,0 router markers (sign-off DRC in signoff_1239),not read,"CLK latency 3.65 to 4.18 ns (flow estimate); 2,191 hold buffers, 440 balancing cells; no repair after global routing; see flow_1239"
 signoff_1239,2026-12-25 16:50,d03106c,whole sign-off of flow_1239,-11.266,-687.6,-0.845,0,"73,963 (7 rules: density and fill grid)",1027870,"SIGNOFF FAIL, 23 passed; LVS, power, IR, gatesim, routing pass; see signoff_1239"
+flow_1848,2026-12-25 18:48,57246db,global route (failed; make signoff from a clean checkout),-0.960,-45.087,0.034,2 (GRT-0116),not run,not read,"figures of the tree stage (flow estimate); two Metal3 edges in the lane 1 channel one track over; Metal3 reserve lowered in af95864; see flow_1923"
+flow_1923,2026-12-25 19:23,af95864,GDS with seal ring and fill (flow part of make signoff from a clean checkout),-10.59,-507.75,-1.54,0,0 router markers (sign-off DRC in signoff_1923),not read,"CLK latency 3.16 to 3.79 ns (flow estimate); 1,592 hold buffers, 278 balancing cells, 5 clock gates buffered; detailed route 41 min; see flow_1923"
+signoff_1923,2026-12-25 21:17,af95864,whole sign-off and own checks of flow_1923 (make signoff),-12.577,-763.2,-0.853,0,"1 rule (M2Fil.h 22.39%) and 3 stale pending rows",1015700,"SIGNOFF FAIL, 23 passed; DRC down to Metal2 window coverage; LVS, power, IR, gatesim, routing, crossings pass; see signoff_1923"

@@ -1,17 +1,17 @@
 name,figure,value
 madanga,bench_fb_latency_cycles,37
 madanga,bench_lms_pass_cycles,790
-madanga,cell_area_um2,1.02787e+06
+madanga,cell_area_um2,1.01572e+06
 madanga,core_area_um2,2.71656e+06
 madanga,die_area_um2,5.60742e+06
-madanga,excepted_endpoints,16796
+madanga,excepted_endpoints,16802
 madanga,exceptions,31
-madanga,hold_slack_ns,-1.45444
+madanga,hold_slack_ns,-0.887917
 madanga,max_delays_ns,7.2
 madanga,multicycles,120
 madanga,period_ns,7.2338
-madanga,power_mw,40.7963
-madanga,setup_slack_ns,-11.266
+madanga,power_mw,40.8105
+madanga,setup_slack_ns,-12.5771
 madanga,synth_cells,61161
-madanga,timed_endpoints,71320
-madanga,wire_length_um,3.92318e+06
+madanga,timed_endpoints,71323
+madanga,wire_length_um,3.89068e+06
