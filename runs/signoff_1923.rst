@@ -55,6 +55,17 @@ checkout of signoff_1239 it passed.
    * - record
      - not applicable: 16 figures written to runs/signoff.csv
 
+Worst paths per mode, from sign-off's slack items (slow corner for setup, fast for hold, in ns):
+
+.. code-block:: text
+
+   func   setup -12.577  u_core.u_lms.host_busy to u_core.u_lms.model_addr[3]/D (509 endpoints)
+          hold   -0.853  u_core.u_lms.sum_input[50] to u_core.u_lms.u_lane_1.product_carry[10]/SCD (569)
+   shift  setup  +1.679  rst_n to ANTENNA_91/A (met); recovery -1.306 from rst_n
+          hold   -0.853  u_core.u_lms.sum_input[50] to u_core.u_lms.u_lane_1.product_carry[10]/SCD (577)
+   bist   setup -12.577  u_core.u_lms.host_busy to u_core.u_lms.model_addr[3]/D (507 endpoints)
+          hold   -0.853  u_core.u_lms.sum_input[50] to u_core.u_lms.u_lane_1.product_carry[10]/SCD (536)
+
 Worst setup path (func, slow): ``u_core.u_lms.host_busy`` to ``u_core.u_lms.model_addr[3]``,
 as in signoff_1239, through cells that drive routed wire round the lane stack. Worst hold path
 (func, fast): ``u_core.u_lms.sum_input[50]`` to the scan data pin (SCD) of
