@@ -49,7 +49,7 @@ Run signoff_1923 did so in 2 h 51 min on 8 threads; its routed layout has no rou
 What is open, each in `signoff/pending`:
 
 * Setup and hold after routing. The flow repairs on placement estimates (scaled to the extracted capacitance), and nets that detour round the lane stack stay on small drivers (207 slews and 72 capacitances over their limits come from the same nets). A repair on the extracted routed layout is kept as `flow/eco.tcl` outside the flow: its extraction reads the sign-off's worst slack, but its detailed routing stopped on the nets of SRAM and pad pins (DRT-1010), and with those rerouted its incremental global route did not end in 57 minutes.
-* The CLK tree: 2.8 to 4.9 ns of insertion against 3.5 ns and 2.4 ns of skew against 0.6 ns. The flow now buffers each engine gate's output, which took its own estimate of the tree from 3.65-4.18 to 3.16-3.79 ns, but the tree builder moves the gates beside their registers after building the tap tree, so one leaf buffer drives four gates over 0.70 pF of routed wire (1.08 ns of slew at lane 1's gate), which the flow's estimate with the platform's clock wire values does not see.
+* The CLK tree: 2.8 to 4.9 ns of insertion against 3.5 ns and 2.4 ns of skew against 0.6 ns. The flow now buffers each engine gate's output, which took its own estimate of the tree from 3.65-4.18 to 3.16-3.79 ns, but the tree builder moves the gates beside their registers after building the tap tree, so one leaf buffer drives four gates through 3,189 um (0.70 pF) of routed wire (1.08 ns of slew at lane 1's gate), which the flow's estimate with the platform's clock wire values does not see.
 * DRC: one Metal2 window at 22.39% against 25%, in the dense logic west of the lane stack, where Metal2 wires leave few gaps wide enough for filler.
 * Idle power 15.78% of full load against 15%: the clock tree from the pad to the engine gates keeps running in idle.
 * Scan capture timing (setup -1.38 ns, hold -0.89 ns) and five surviving mutants (25 of 30 against 26).
