@@ -44,7 +44,7 @@ From here on an RTL change needs a reason from a report, a review or a failing t
 The first candidate is a register stage on the FxLMS controller's buses to the lanes, whose nets detour round the lane stack (runs flow_1239 and signoff_1923, worst setup path).
 
 `make signoff` rebuilds the level from a clean checkout: synthesis, the floorplan with its pad ring and SRAM placement, scan insertion (four chains stitched by location), placement, the clock trunk and tree, global and detailed routing with antenna repair, a GDS with seal ring, the kit's Activ, GatPoly and TopMetal fill and the project's own metal fill (`scripts/metal_fill.drc`), then `signoff run --record` in every mode and corner and `make own-checks`.
-Run signoff_1923 did so in 2 h 51 min on 8 threads; its routed layout has no router marker, no antenna violation and no overflow, and LVS passes.
+Run signoff_1923 did so in 2 h 51 min (the flow on 8 threads); its routed layout has no router marker, no antenna violation and no overflow, and LVS passes.
 
 What is open, each in `signoff/pending`:
 
