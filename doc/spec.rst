@@ -606,7 +606,7 @@ of pad, a 70 um bond pad and 70 um to the seal ring.
      - Plan
      - Placement run
    * - logic cells (without synthesis buffers, pads and SRAMs)
-     - about 32,000
+     - about 44,000 (first estimate about 32,000)
      - 43,755
    * - standard-cell area at the start of placement, with scan flops
      - about 600,000 um\ :sup:`2`
@@ -615,14 +615,18 @@ of pad, a 70 um bond pad and 70 um to the seal ring.
      - about 1,520 um
      - 1,648.32 x 1,648.08 um
    * - die side
-     - about 2,240 um
+     - 2,368 um at most (die area at most 5,607,424 um\ :sup:`2`)
      - 2,368 um
    * - utilization after placement
      -
      - 53.5%
 
-The core is larger than planned because synthesis gives 37% more logic cells than the unit
-estimates.
+The first estimate from the units was about 32,000 logic cells.
+The first synthesis at 3 lanes, which the eight SRAMs fix, gave 43,755, 37% more, and the
+planned size is about 44,000 logic cells since then, with the sign-off ceiling unchanged at
+64,000.
+The outline at RTL freeze is a limit too: the die area stays within 5,607,424 um\ :sup:`2`,
+the 2,368 um square that 52% starting utilization gave.
 Registers alone take 370,453 um\ :sup:`2` of the synthesized area (7,562 registers), and the
 biquad engine (2,491 registers, 1,920 of them section states) and the FIR (1,294) hold half of
 them.

@@ -2,8 +2,9 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Planned size is about 32,000 standard cells. The ceiling is twice that,
-# because synthesis settings alone move the count by half.
+# Planned size: about 32,000 standard cells were estimated. The first synthesis
+# at 3 lanes, which the eight SRAMs fix, counted 43,755 logic cells, and the
+# plan is corrected to that. The ceiling stays at twice the estimate.
 cells = 64000
 
 # Slow corner for setup, fast corner for hold too
@@ -155,3 +156,11 @@ max = 1440
 [[goal]]
 figure = "bench_max_fb_latency_cycles"
 max = 72
+
+# Outline at RTL freeze: a square core at 52% starting utilization of the
+# synthesized cells with scan flops and the eight SRAMs (1,412,913 um2, so
+# 1,648 um a side), and 360 um a side for the pad ring, bond pads and seal
+# ring: a die of 2,368 um square
+[[goal]]
+figure = "die_area_um2"
+max = 5607424

@@ -26,7 +26,8 @@ Figures are from the layout of run flow_1923 (commit af95864) and the sign-off r
 | DRC, LVS | clean | DRC: one rule fails, M2Fil.h (one 800 um window at 22.39% of Metal2 against 25%); every other density, width and spacing rule met; LVS passes | signoff_1923 |
 | feedback latency (FB_LATENCY) | at most 72 cycles | 37 cycles | bench `+test=workload` |
 | FxLMS pass (LMS_PASS_CYCLES) | within 1,440 cycles | 790 cycles | bench `+test=workload` |
-| size | about 32,000 cells (sign-off ceiling 64,000) | 43,225 logic cells, 7,627 registers | signoff_1923 |
+| size | about 44,000 logic cells at 3 lanes (first estimate 32,000; sign-off ceiling 64,000) | 43,225 logic cells, 7,627 registers | signoff_1923 |
+| die area | at most 5,607,424 um2 | 5,607,424 um2 (2,368 um square) | flow_1923 (floorplan) |
 | utilization of the placed core | none (52% at the start) | 54.95% | own utilization.tcl, signoff_1923 |
 | TopMetal2 spacing TM2.bR | no violation | 0 | own tm2_spacing.py, signoff_1923 |
 | scan | four chains, every CLK and SCLK flop | 1,892 + 3 x 1,891 flops; all shift through on the final netlist | own check_scan.tcl, scan_shift.sh, signoff_1923 |
