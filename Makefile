@@ -206,3 +206,8 @@ own-checks:
 
 clean:
 	rm -rf $(WORK)
+
+# Pictures, power reports and integration views of the built layout
+include $(PROJECT)/flow/pictures.mk
+include $(PROJECT)/flow/power.mk
+include $(PROJECT)/flow/views.mk
