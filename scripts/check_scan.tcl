@@ -20,6 +20,10 @@ proc is_scan_flop {inst} {
     return [string match sg13g2_sdf* [[$inst getMaster] getName]]
 }
 
+proc is_lockup {inst} {
+    return [string match sg13g2_dllrq_* [[$inst getMaster] getName]]
+}
+
 proc is_repeater {inst} {
     return [regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]
 }
@@ -102,6 +106,30 @@ proc clock_sources {block net {inversions 0}} {
     return $clock_cache($key)
 }
 
+# Clock domain of a clock pin: the first cell behind buffers and inverters, which is a clock
+# gate, a clock mux or the pad
+proc clock_domain {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            return "undriven:[$net getName]"
+        }
+        set inst [$driver getInst]
+        if {![is_repeater $inst]} {
+            return [$inst getName]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return "open"
+}
+
+proc distance {first second} {
+    set a [$first getBBox]
+    set b [$second getBBox]
+    return [expr {abs([$a xMin] - [$b xMin]) + abs([$a yMin] - [$b yMin])}]
+}
+
 # Driver of a pin or net behind buffers: the pad port, a tie, or other logic
 proc pin_source {iterm} {
     global source_cache
@@ -130,6 +158,8 @@ proc net_source {net} {
             return "port:[[lindex [[[$inst findITerm pad] getNet] getBTerms] 0] getName]"
         } elseif {$master eq "sg13g2_tielo"} {
             return "low"
+        } elseif {$master eq "sg13g2_tiehi"} {
+            return "high"
         } else {
             return "logic:[$inst getName]"
         }
@@ -169,8 +199,13 @@ if {[catch {
     set tap {}
     set falling {}
     set foreign {}
+    set lockups {}
     foreach inst [$block getInsts] {
         if {![is_register $inst]} {
+            continue
+        }
+        if {[is_lockup $inst]} {
+            lappend lockups [$inst getName]
             continue
         }
         lappend registers $inst
@@ -203,7 +238,12 @@ if {[catch {
     result [expr {[llength $foreign] == 0}] "[llength $foreign] registers outside the TAP on neither CLK nor SCLK [lrange $foreign 0 2]"
 
     # Chains from scan_in to scan_out
+    # A link between two clock domains must pass a lockup latch, and a link inside one must not.
+    # The latch must be transparent while its launching flop's clock is low, on that flop's own
+    # clock gate or mux, with RESET_B tied high.
     array unset on_chain
+    array unset latch_on_chain
+    array unset latch_into
     set lengths {}
     set tails {}
     set scan_enable_pin [pad_pin $block scan_en p2c]
@@ -224,44 +264,106 @@ if {[catch {
         set wire 0
         set longest 0
         set previous NULL
+        set latch NULL
         set problem ""
+        set crossings 0
+        set latched 0
+        set farthest_latch 0
+        set bad_links {}
         while {1} {
             set next {}
             set reaches_pad 0
             foreach load [loads_through_repeaters $net] {
                 lassign $load iterm count
+                set pin [[$iterm getMTerm] getName]
                 if {$iterm eq $tail_pin} {
                     set reaches_pad 1
                     set pad_inversions $count
-                } elseif {[[$iterm getMTerm] getName] eq "SCD" && [is_scan_flop [$iterm getInst]]} {
+                } elseif {$pin eq "SCD" && [is_scan_flop [$iterm getInst]]} {
+                    lappend next [list [$iterm getInst] $count]
+                } elseif {$pin eq "D" && [is_lockup [$iterm getInst]]} {
                     lappend next [list [$iterm getInst] $count]
                 }
             }
+            set after [expr {$latch ne "NULL" ? [$latch getName] : $previous eq "NULL" ? "the scan_in pad" : [$previous getName]}]
             if {[llength $next] > 1 || ([llength $next] == 1 && $reaches_pad)} {
-                set problem "forks after [expr {$previous eq {NULL} ? {the scan_in pad} : [$previous getName]}]"
+                set problem "forks after $after"
                 break
             }
             if {$reaches_pad} {
+                if {$latch ne "NULL"} {
+                    set problem "reaches scan_out\[$chain\] through the lockup latch $after"
+                    break
+                }
                 incr inversions $pad_inversions
                 break
             }
             if {[llength $next] == 0} {
-                set problem "ends after [expr {$previous eq {NULL} ? {the scan_in pad} : [$previous getName]}] without reaching scan_out\[$chain\]"
+                set problem "ends after $after without reaching scan_out\[$chain\]"
                 break
             }
             lassign [lindex $next 0] inst count
+            incr inversions $count
+
+            if {[is_lockup $inst]} {
+                if {$previous eq "NULL" || $latch ne "NULL"} {
+                    set problem "has the lockup latch [$inst getName] after $after"
+                    break
+                }
+                if {[info exists latch_on_chain([$inst getName])]} {
+                    set problem "meets [$inst getName] a second time"
+                    break
+                }
+                set latch_on_chain([$inst getName]) $chain
+                set latch $inst
+                set net [[$inst findITerm Q] getNet]
+                if {$net eq "NULL"} {
+                    set problem "ends at [$inst getName], whose Q is open"
+                    break
+                }
+                continue
+            }
+
             if {[info exists on_chain([$inst getName])]} {
                 set problem "meets [$inst getName] a second time"
                 break
             }
             set on_chain([$inst getName]) $chain
             lappend members $inst
-            incr inversions $count
             if {$previous ne "NULL"} {
-                set step [expr {abs([[$inst getBBox] xMin] - [[$previous getBBox] xMin]) + abs([[$inst getBBox] yMin] - [[$previous getBBox] yMin])}]
+                set step [distance $inst $previous]
                 incr wire $step
                 set longest [expr {max($longest, $step)}]
+
+                # Link from previous to inst
+                set launch [clock_domain [$previous findITerm CLK]]
+                set capture [clock_domain [$inst findITerm CLK]]
+                if {$launch ne $capture} {
+                    incr crossings
+                }
+                if {$latch eq "NULL"} {
+                    if {$launch ne $capture} {
+                        lappend bad_links "[$previous getName] ($launch) to [$inst getName] ($capture) has no lockup latch"
+                    }
+                } else {
+                    set gate_pin [$latch findITerm GATE_N]
+                    set edges [lsort -unique [lmap source [clock_sources $block [$gate_pin getNet]] {lindex [split $source :] end}]]
+                    if {$launch eq $capture} {
+                        lappend bad_links "[$latch getName] sits inside the domain of $launch"
+                    } elseif {[clock_domain $gate_pin] ne $launch} {
+                        lappend bad_links "[$latch getName] is clocked from [clock_domain $gate_pin], not from $launch"
+                    } elseif {$edges ne "rise"} {
+                        lappend bad_links "[$latch getName] has GATE_N on the $edges edge of its clock, not on the clock itself"
+                    } elseif {[pin_source [$latch findITerm RESET_B]] ne "high"} {
+                        lappend bad_links "[$latch getName] has RESET_B on [pin_source [$latch findITerm RESET_B]], not tied high"
+                    } else {
+                        incr latched
+                    }
+                    set farthest_latch [expr {max($farthest_latch, [distance $latch $previous])}]
+                    set latch_into([$inst getName]) [$latch getName]
+                }
             }
+            set latch NULL
             set previous $inst
             set net [[$inst findITerm Q] getNet]
             if {$net eq "NULL"} {
@@ -276,6 +378,8 @@ if {[catch {
         }
         result [expr {$inversions % 2 == 0}] [format "chain %d: %d flops from scan_in\[%d\] to scan_out\[%d\], %d inversions, links of %.0f um in all (longest %.0f um)" \
             $chain [llength $members] $chain $chain $inversions [expr {double($wire) / $dbu}] [expr {double($longest) / $dbu}]]
+        result [expr {[llength $bad_links] == 0}] [format "chain %d: %d clock domain crossings, %d through a lockup latch on the launching clock (farthest %.0f um from its flop), %d bad links %s" \
+            $chain $crossings $latched [expr {double($farthest_latch) / $dbu}] [llength $bad_links] [lrange $bad_links 0 2]]
 
         # Synchronizer first stages shift straight into their second stage
         set tail [lindex $members end]
@@ -285,7 +389,7 @@ if {[catch {
             if {[regexp {\.stage1(\$|$)} [$inst getName]]} {
                 set successor [lindex $members [expr {$index + 1}]]
                 set q_net [[$inst findITerm Q] getNet]
-                set feeds_d [expr {[[$successor findITerm D] getNet] eq $q_net}]
+                set feeds_d [expr {[[$successor findITerm D] getNet] eq $q_net && ![info exists latch_into([$successor getName])]}]
                 result $feeds_d "chain $chain passes [$inst getName] into [$successor getName], its second stage"
             }
         }
@@ -326,6 +430,15 @@ if {[catch {
     }
     result [expr {[llength $tap] > 0 && [llength $tap_on_chain] == 0}] "[llength $tap] TAP registers, [llength $tap_on_chain] on a chain [lrange $tap_on_chain 0 4]"
     result [expr {[llength $tap_enable] == 0}] "[llength $tap_enable] TAP registers with SCE not tied low [lrange $tap_enable 0 4]"
+
+    # Every lockup latch on a chain link
+    set stray {}
+    foreach name $lockups {
+        if {![info exists latch_on_chain($name)]} {
+            lappend stray $name
+        }
+    }
+    result [expr {[llength $stray] == 0}] "[llength $lockups] lockup latches, [array size latch_on_chain] on chain links, [llength $stray] off the chains [lrange $stray 0 4]"
 
     # Clock gates open on the same scan enable
     set gates 0

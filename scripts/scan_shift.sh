@@ -1,14 +1,15 @@
 #!/bin/bash
 # Scan shift simulation of the stitched netlist
 # usage: scripts/scan_shift.sh [NETLIST.v | DATABASE.odb] [CHAIN_RECORD], by default the flow's
-# placed database and the record that flow/scan_stitch.tcl wrote beside its reports
+# placed database and the record that flow/scan_stitch.tcl wrote beside its reports; SCAN_WORK
+# names the work folder (build/scan by default)
 set -euo pipefail
 
 project="$(cd "$(dirname "$0")/.." && pwd)"
 flow="$project/build/flow"
 input="$(realpath -m "${1:-$flow/results/ihp-sg13g2/madanga/base/3_place.odb}")"
 record="$(realpath -m "${2:-$flow/reports/ihp-sg13g2/madanga/base/scan_chains.txt}")"
-work="$project/build/scan"
+work="${SCAN_WORK:-$project/build/scan}"
 threads="${SCAN_THREADS:-2}"
 kit="${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref"
 name="$(basename "${input%.*}")"
@@ -42,12 +43,19 @@ EOF
 fi
 [ -s "$netlist" ] || fail "empty netlist $netlist"
 
-# Chain lengths from the record, which must account for every scan flop outside the TAP
+# Chain lengths and lockup latches from the record, which must account for every scan flop
+# outside the TAP and every lockup latch
 read -r -a lengths <<< "$(sed -n 's/^chain [0-9]*: \([0-9]*\) flops.*/\1/p' "$record" | tr '\n' ' ')"
 [ "${#lengths[@]}" -eq 4 ] || fail "the record $record gives ${#lengths[@]} chains, not 4"
+read -r -a latches <<< "$(sed -n 's/^chain [0-9]*: .* \([0-9]*\) lockup latches.*/\1/p' "$record" | tr '\n' ' ')"
+[ "${#latches[@]}" -eq 4 ] || fail "the record $record gives lockup latches for ${#latches[@]} chains, not 4"
 recorded=$(( lengths[0] + lengths[1] + lengths[2] + lengths[3] ))
 flops=$(grep -E '^ *sg13g2_sdf[a-z0-9_]+ ' "$netlist" | grep -vc 'u_core\.u_tap\.' || true)
 [ "$recorded" -eq "$flops" ] || fail "the record holds $recorded flops, the netlist $flops scan flops outside the TAP"
+recorded_latches=$(( latches[0] + latches[1] + latches[2] + latches[3] ))
+netlist_latches=$(grep -Ec '^ *sg13g2_dllrq_[0-9]+ ' "$netlist" || true)
+[ "$recorded_latches" -eq "$netlist_latches" ] \
+    || fail "the record holds $recorded_latches lockup latches, the netlist $netlist_latches"
 
 # Cell models
 # Standard cells come from the typical Liberty view. It gives no function for the integrated
@@ -110,6 +118,7 @@ verilator --binary --timing -j "$threads" --Mdir "$build" --top-module scan_shif
 
 "$build/scan_shift" +verilator+rand+reset+2 +verilator+seed+7 \
     +length0="${lengths[0]}" +length1="${lengths[1]}" +length2="${lengths[2]}" +length3="${lengths[3]}" \
+    +latches0="${latches[0]}" +latches1="${latches[1]}" +latches2="${latches[2]}" +latches3="${latches[3]}" \
     > "$log" 2>&1 || true
 cat "$log"
 grep -q '^PASS scan shift' "$log" || fail "see $log"

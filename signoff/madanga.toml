@@ -131,6 +131,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into four chains after placement"
 
+# Lockup latches on the scan links between clock gates' trees
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches (sg13g2_dllrq_1, RESET_B tied high) that the flow puts on every chain link between two clock gates' trees; each is transparent while its launching clock is low and feeds only a scan flop's SCD"
+
 # Power on the sustained workload of the testbench. The core supply enters only through the five
 # VDD and five VSS pads, and sign-off feeds a net with pads at its pad pins, so no other feed
 # points are listed.

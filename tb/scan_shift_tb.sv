@@ -73,6 +73,7 @@ module scan_shift_tb;
 
     // One pseudo-random stream per chain, from a 31-bit LFSR with its own seed
     int lengths [CHAINS];
+    int latches [CHAINS];
     bit pattern [CHAINS][$];
 
     function automatic void fill_pattern(int chain, int count);
@@ -96,6 +97,10 @@ module scan_shift_tb;
                 $display("FAIL scan shift: no +length%0d=N for chain %0d", chain, chain);
                 $finish;
             end
+            if (!$value$plusargs($sformatf("latches%0d=%%d", chain), latches[chain]) || latches[chain] < 0) begin
+                $display("FAIL scan shift: no +latches%0d=N for chain %0d", chain, chain);
+                $finish;
+            end
             longest = (lengths[chain] > longest) ? lengths[chain] : longest;
         end
         foreach (lengths[chain]) begin
@@ -114,7 +119,9 @@ module scan_shift_tb;
         repeat (4) @(posedge clk);
 
         // Shift. scan_in changes and scan_out is sampled on the falling edge of clk, so the bit
-        // driven before rising edge n is seen at the falling edge n + length.
+        // driven before rising edge n is seen at the falling edge n + length. A lockup latch
+        // passes its bit in the low phase of the same cycle and adds no edge, so the latency
+        // stays the flop count; a latch that held a whole cycle would show as a late bit.
         @(negedge clk);
         scan_en = 1'b1;
         for (int edge_index = 0; edge_index < 2 * longest; edge_index++) begin
@@ -138,7 +145,8 @@ module scan_shift_tb;
         end
 
         foreach (lengths[chain]) begin
-            summary = {summary, $sformatf(" %0d:%0d/%0d", chain, checked[chain] - errors[chain], checked[chain])};
+            summary = {summary, $sformatf(" %0d:%0d/%0d (%0d latches)", chain, checked[chain] - errors[chain],
+                                          checked[chain], latches[chain])};
         end
         if (errors.sum() == 0 && checked.sum() > 0) begin
             $display("PASS scan shift at 25 MHz, chain:bits right/checked%s", summary);
