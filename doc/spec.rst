@@ -527,6 +527,12 @@ SCAN_MODE sets ``test_mode``, which clocks the SPI shift logic from CLK and bypa
 synchronizers, and ``scan_en`` opens every clock gate through its test enable.
 Four scan chains of about equal length hold every CLK-domain and SCLK-domain register.
 The TAP's registers stay off the chains, because they hold the test mode.
+Each chain runs through the registers of one clock gate's tree before it moves to the next, and
+every link between two trees goes through a lockup latch (``sg13g2_dllrq_1``, transparent while
+the launching clock is low), so that a late capturing tree cannot take the new bit in the same
+edge.
+The flow stitches the chains after global placement, with 62 crossings and 62 latches on the
+placed design of this netlist (1,892 + 3 x 1,891 registers).
 MBIST runs March C- at speed on each SRAM in turn through its BIST port.
 BIST_EN comes from ``u_mbist`` registers in the CLK domain, after the start request has been
 synchronized from TCK, and it is held low under ``test_mode``.
@@ -822,10 +828,25 @@ them, with at most 8 sinks per driver.
      - 41 registers
 
 The CICs run whenever the chip is out of reset, so their phase gates (four per CIC, for the low
-and high parts of the integrators and the comb) hang from the trunk, together with the time
-base, the SPI, the TAP and the ungated registers of each unit.
+and high parts of the integrators and the comb) are not behind an engine gate, and neither are
+the biquad's section-state gates, the time base, the SPI and the ungated registers of each unit.
 The 61 gates are all ``sg13g2_slgcp_1`` cells behind ``clock_gate`` wrappers, and ``scan_en``
 opens every one of them under ``test_mode``.
+
+The level between the tap and the engines is built by the clock-tree stage's own script, not
+by the tree builder.
+Each engine gate is placed at the tap, in the corridor west of the lane stack, and drives a
+branch of four ``sg13g2_buf_16`` on an L-shaped path to the centroid of its engine's sinks.
+The tree builder then builds the local tree from the branch's last buffer.
+The registers and small gates that hang straight from the clock get one such branch for each
+unit, with the gates on a branch apart from the registers, because the tree builder balances a
+gate's tree against plain registers on one net only coarsely.
+Every branch has the same number of buffers, so branches match by construction, and what is
+left is balanced by delay cells at a branch's first buffer, right after its gate, where they stop
+with the gate in idle.
+Tap buffers after the trunk feed the branches, at most eight each, and the SPI clock mux hangs
+from a tap buffer directly, because it passes CLK in scan shift only.
+Trunk, tap nets and branches carry a rule of double width and spacing.
 
 The placement run has 7,562 registers and 22 SRAM clock pins (the functional and the BIST clock
 pin of every port).
@@ -842,19 +863,35 @@ trunk from the pad to the centroid is about 1,450 um long (Manhattan).
      - Budget (ns)
    * - pad (``sg13g2_IOPadIn``, rising edge)
      - 0.3
-   * - trunk
+   * - trunk (1,688 um) and tap buffer
      - 1.2
    * - engine-level gate
      - 0.3
+   * - branch from gate to engine
+     - 0.6
    * - local tree
-     - 0.8
-   * - total (limit 3.5)
-     - 2.6
+     - 1.0
+   * - total, nominal
+     - 3.4
+   * - total, late arrival with 5% derate (limit 3.5)
+     - 3.57
 
-The plan counted 0.2 ns for the pad.
-In the placement run the same pad cell rises in 0.26 ns on ``rst_n``, so we count 0.3 ns.
-Skew must stay within 0.6 ns over all sinks, and the SRAM clock pins are balanced with the
-registers, because the wrapper registers beside each macro take its output in the next cycle.
+The plan counted 0.2 ns for the pad and 0.6 ns for the trunk.
+In the placement run the same pad cell rises in 0.26 ns on ``rst_n``, so we count 0.3 ns, and
+the trunk runs 1,688 um from the southwest pad to the tap beside the sink centroid, so it takes
+twice the plan's share.
+The budget is therefore 0.07 ns over the limit, and the trunk is where it must be won back.
+
+Insertion delay is the latest late arrival at any sink, with the 5% derate of the constraints.
+Skew is taken as the timer takes it between two sinks: the latest late arrival against the
+earliest early arrival, less the pessimism of the path that both share (for two sinks on
+different branches, the pad, the trunk and the tap buffer).
+Both are judged at the slow corner, and the nominal spread is reported beside them.
+Skew must stay within 0.6 ns over all sinks, SRAM clock pins included, and the SRAM clock pins
+are balanced with the registers, because the wrapper registers beside each macro take its output
+in the next cycle.
+Every register's clock pin must see at most 150 ps of slew at the typical corner, and the tree is
+built for 150 ps at the slow corner.
 
 Measured figures are in the run records.
 

@@ -250,7 +250,8 @@ rest.
    * - no unknown control output after reset
      - ``scripts/four_state.sh``
      - the RTL or a netlist
-   * - scan chains on the placed database
+   * - scan chains on the placed database, with a lockup latch on every link between two clock
+       gates' trees
      - ``scripts/check_scan.tcl``
      - the placed database, in CI
    * - scan shift through every chain

@@ -11,6 +11,8 @@ set corners {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C}
 set judged_corner slow_1p08V_125C
 set latency_limit 3.5
 set skew_limit 0.6
+set sink_slew_limit 0.150
+set sink_slew_corners {slow_1p08V_125C typ_1p20V_25C}
 
 # One mode and one corner
 # An SDC can't be unloaded from a session, and a generated clock's latency mixes corners when
@@ -198,6 +200,41 @@ proc measure {mode corner} {
         error "no sink carries clk"
     }
 
+    # Clock-pin slew at the sinks
+    set sink_slew_max -1e30
+    foreach name $sinks {
+        set pin [sta::find_pin $name]
+        if {[lsearch -exact [get_property $pin clocks] $clock] < 0} {
+            continue
+        }
+        set slew [get_property $pin slew_max]
+        if {![string is double -strict $slew]} {
+            error "sink $name has no slew"
+        }
+        if {$slew > $sink_slew_max} {
+            set sink_slew_max $slew
+            set sink_slowest $name
+        }
+    }
+
+    # Pessimism of the path that every sink shares, from the pad to the last trunk buffer
+    set trunk_index -1
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^clock_trunk_([0-9]+)$} [$inst getName] -> index] && $index > $trunk_index} {
+            set trunk_index $index
+        }
+    }
+    if {$trunk_index < 0} {
+        error "no clock trunk buffer clock_trunk_N"
+    }
+    set common [sta::find_pin clock_trunk_$trunk_index/X]
+    set common_late [get_property $common arrival_max_rise]
+    set common_early [get_property $common arrival_min_rise]
+    if {![string is double -strict $common_late] || ![string is double -strict $common_early]} {
+        error "clock_trunk_$trunk_index/X has no arrival"
+    }
+    set crpr [expr {($common_late - $port_late) - ($common_early - $port_early)}]
+
     # Slew at every tree pin
     set slew_max -1e30
     set slews {}
@@ -217,6 +254,24 @@ proc measure {mode corner} {
         }
     }
 
+    # Nominal arrivals, with the SDC's derates taken off
+    set_timing_derate -early 1.0 -cell_delay
+    set_timing_derate -late 1.0 -cell_delay
+    set_timing_derate -early 1.0 -net_delay
+    set_timing_derate -late 1.0 -net_delay
+    set nominal_port [get_property $port arrival_max_rise]
+    set nominal_max -1e30
+    set nominal_min 1e30
+    foreach name $sinks {
+        set pin [sta::find_pin $name]
+        if {[lsearch -exact [get_property $pin clocks] $clock] < 0} {
+            continue
+        }
+        set arrival [expr {[get_property $pin arrival_max_rise] - $nominal_port}]
+        set nominal_max [expr {max($nominal_max, $arrival)}]
+        set nominal_min [expr {min($nominal_min, $arrival)}]
+    }
+
     if {[info exists ::env(CLOCK_TREE_REPORT)] && $::env(CLOCK_TREE_REPORT) ne ""} {
         file mkdir $::env(CLOCK_TREE_REPORT)
         set file [open [file join $::env(CLOCK_TREE_REPORT) slew_${mode}_$corner.tsv] w]
@@ -232,9 +287,10 @@ proc measure {mode corner} {
         }
     }
 
-    puts [format "measured %s %s %s sinks %d unreached %d pins %d late_max %.4f late_min %.4f early_min %.4f slew_max %.4f slew_limit %s latest %s earliest %s slowest %s" \
+    puts [format "measured %s %s %s sinks %d unreached %d pins %d late_max %.4f late_min %.4f early_min %.4f slew_max %.4f slew_limit %s latest %s earliest %s slowest %s sink_slew_max %.4f sink_slowest %s crpr %.4f nominal_max %.4f nominal_min %.4f" \
         $mode $corner $parasitics $clocked $unreached [llength $tree_pins] $late_max $late_min \
-        $early_min $slew_max $slew_limit $latest $earliest $slowest]
+        $early_min $slew_max $slew_limit $latest $earliest $slowest $sink_slew_max $sink_slowest \
+        $crpr $nominal_max $nominal_min]
 }
 
 if {[info exists ::env(CLOCK_TREE_MODE)]} {
@@ -262,19 +318,25 @@ foreach mode $modes {
         set ::env(CLOCK_TREE_CORNER) $corner
         set failed [catch {exec openroad -no_init -no_splash -threads 2 -exit [info script] 2>@1} output]
         set line [lsearch -inline -regexp [split $output \n] {^(measured|error) }]
-        set pattern {^measured (\S+) (\S+) (\S+) sinks (\d+) unreached (\d+) pins (\d+) late_max (\S+) late_min (\S+) early_min (\S+) slew_max (\S+) slew_limit (\S+) latest (\S+) earliest (\S+) slowest (\S+)$}
-        if {$failed || ![regexp $pattern $line -> - - parasitics sinks unreached pins late_max late_min early_min slew_max slew_limit latest earliest slowest]} {
+        set pattern {^measured (\S+) (\S+) (\S+) sinks (\d+) unreached (\d+) pins (\d+) late_max (\S+) late_min (\S+) early_min (\S+) slew_max (\S+) slew_limit (\S+) latest (\S+) earliest (\S+) slowest (\S+) sink_slew_max (\S+) sink_slowest (\S+) crpr (\S+) nominal_max (\S+) nominal_min (\S+)$}
+        if {$failed || ![regexp $pattern $line -> - - parasitics sinks unreached pins late_max late_min early_min slew_max slew_limit latest earliest slowest sink_slew_max sink_slowest crpr nominal_max nominal_min]} {
             puts "FAIL  $mode $corner could not be measured: [expr {$line ne {} ? $line : [lindex [split [string trim $output] \n] end]}]"
             incr failures
             continue
         }
         incr measured
-        set skew [expr {$late_max - $early_min}]
+        set skew [expr {$late_max - $early_min - $crpr}]
         dict set results $mode $corner [list $late_max $skew $slew_max $slew_limit]
-        puts [format "info  %-5s %-15s %d sinks (%d more that CLK does not reach), %d tree pins, %s wires: insertion %.3f to %.3f ns, skew %.3f ns (late %.3f, early %.3f), slew %.3f ns at %s" \
-            $mode $corner $sinks $unreached $pins $parasitics $late_min $late_max $skew $late_max $early_min $slew_max $slowest]
+        puts [format "info  %-5s %-15s %d sinks (%d more that CLK does not reach), %d tree pins, %s wires: late insertion %.3f to %.3f ns, skew %.3f ns (late %.3f, early %.3f, common-path pessimism %.3f), nominal %.3f to %.3f ns, tree slew %.3f ns at %s, sink slew %.3f ns at %s" \
+            $mode $corner $sinks $unreached $pins $parasitics $late_min $late_max $skew $late_max \
+            $early_min $crpr $nominal_min $nominal_max $slew_max $slowest $sink_slew_max $sink_slowest]
         if {$corner eq $judged_corner} {
             puts "      latest $latest, earliest $earliest"
+        }
+        if {$corner in $sink_slew_corners && $sink_slew_max > $sink_slew_limit} {
+            puts [format "FAIL  %s %s clock-pin slew %.3f ns at %s over %.3f ns" \
+                $mode $corner $sink_slew_max $sink_slowest $sink_slew_limit]
+            incr failures
         }
         if {$slew_limit ne "none" && $slew_max > $slew_limit} {
             puts [format "FAIL  %s %s clock slew %.3f ns at %s over the SDC's clock-path limit %s" \
@@ -285,8 +347,9 @@ foreach mode $modes {
 }
 
 # Figures at the slow corner, worst over the modes
-# Skew is the latest late arrival against the earliest early one, so the 5% derate of the
-# shared trunk counts in full.
+# Insertion is the latest late arrival with the SDC's 5% derate. Skew is the latest late
+# arrival against the earliest early one, less the pessimism of the pad and trunk that every
+# sink shares, as the timer removes it between two sinks of different branches.
 set latency -1e30
 set skew -1e30
 set slew -1e30
