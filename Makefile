@@ -28,7 +28,8 @@ FLOORPLAN_INPUTS = $(PROJECT)/flow/config.mk $(PROJECT)/flow/parasitics.tcl $(PR
 PLACE_INPUTS     = $(PROJECT)/flow/config.mk $(PROJECT)/flow/post_resize.tcl $(PROJECT)/flow/post_place.tcl \
                    $(PROJECT)/flow/scan_stitch.tcl \
                    $(PROJECT)/flow/checks.tcl
-CTS_INPUTS       = $(PROJECT)/flow/cts.mk $(PROJECT)/flow/clock_trunk.tcl $(PROJECT)/flow/post_cts.tcl
+CTS_INPUTS       = $(PROJECT)/flow/cts.mk $(PROJECT)/flow/clock_trunk.tcl $(PROJECT)/flow/post_cts.tcl \
+                   $(PROJECT)/flow/repair_modes.tcl
 GRT_INPUTS       = $(PROJECT)/flow/route.mk $(PROJECT)/flow/pre_global_route.tcl $(PROJECT)/flow/sram_antennas.tcl
 ROUTE_INPUTS     = $(PROJECT)/flow/route.mk $(PROJECT)/flow/pre_route.tcl
 FINAL_INPUTS     = $(PROJECT)/flow/route.mk

@@ -115,40 +115,185 @@ for {set index 0} {$index <= $segments} {incr index} {
 }
 set tap_net $previous
 
-# Every load moves to the tap net, and the engine clock gates are set at the tap, so that the
-# tree builder builds each gate's tree from there. After building, the tree builder moves each
-# gate beside its registers, so a gate's clock pin ends on a long wire from the tap tree (up to
-# 0.73 ns of slew at the slow corner in run flow_1003, within the Liberty limit). Two other
-# ways were tried on the placed design of this netlist and gave later trees: gates fixed at the
-# tap (4.4 to 5.2 ns of CLK latency) and gates left beside their registers (latest branch mean
-# 4.4 ns), because either way a tree then spans the die twice.
-set gate_offset 0
-foreach iterm $root_loads {
-    $iterm disconnect
-    $iterm connect $tap_net
-    set inst [$iterm getInst]
+
+# Branches below the tap
+# The level between the tap and the engines is built here rather than by the tree builder,
+# which put four engine gates 840 um apart on one leaf buffer over 3.2 mm of routed wire (run
+# signoff_1923). Each engine gate stands at the tap and drives a branch of sg13g2_buf_16 to the
+# centroid of its engine's sinks, where the tree builder starts the local tree. The registers
+# and small gates that hang straight from the clock get one ungated branch for each unit. Every
+# branch has the same number of buffers, so that branches match by construction, and the
+# balancing after the tree puts any delay cells at a branch's first buffer, just after its gate.
+proc engine_gate {name} {
+    return [regexp {^u_core\.(u_lms\.u_lane_[0-9]+\.u_gate|u_lms\.u_gate|u_fir\.u_gate|u_bq\.u_gate|u_out\.u_gate|u_regs\.u_clock_gate|u_mbist\.u_clock_gate)\.u_cell$} $name]
+}
+
+# Registers and small gates that hang straight from the clock are grouped by unit, gates apart
+# from registers, since the tree builder balances a gate's tree against plain registers on the
+# same net only coarsely (0.98 ns apart behind the biquad's ungated branch in a trial).
+proc ungated_group {inst} {
+    set unit center
+    regexp {^u_core\.([^.]+)\.} [$inst getName] -> unit
+    regsub {^u_rst_.*} $unit u_clkrst unit
     if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
-        $inst setLocation [expr {$tap_x + $gate_offset}] [expr {$tap_y + [ord::microns_to_dbu 4.0]}]
-        set gate_offset [expr {$gate_offset + [[$inst getMaster] getWidth]}]
+        return "$unit.gates"
+    }
+    return "$unit.free"
+}
+
+# Branches: name, gate (or none), loads, and the sum and count of sink positions
+set branches [dict create]
+set direct_loads {}
+foreach iterm $root_loads {
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if {[string match sg13g2_mux2_* [[$inst getMaster] getName]]} {
+        # The SPI clock mux passes CLK in scan shift only, and is balanced for that mode alone
+        lappend direct_loads $iterm
+    } elseif {[engine_gate $name]} {
+        lassign [collect_clock_nets [clock_cell_output $inst]] nets sinks
+        set points [lmap sink $sinks {
+            set box [$sink getBBox]
+            list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        }]
+        dict set branches [regsub {\.u_(clock_)?gate\.u_cell$} [regsub {^u_core\.} $name {}] {}] \
+            [dict create gate $inst loads {} points $points]
+    } else {
+        set group [ungated_group $inst]
+        lassign [$iterm getAvgXY] found x y
+        if {![dict exists $branches $group]} {
+            dict set branches $group [dict create gate {} loads {} points {}]
+        }
+        dict with branches $group {
+            lappend loads $iterm
+            lappend points [list $x $y]
+        }
     }
 }
-utl::info FLW 922 [format "Trunk of %d sg13g2_buf_16, %.0f um from the pad to the tap at (%.1f, %.1f)" \
-    [expr {$segments + 1}] [ord::dbu_to_microns $trunk_length] \
-    [ord::dbu_to_microns $tap_x] [ord::dbu_to_microns $tap_y]]
 
-# Double width and spacing on the trunk wires. The tree below gets no rule, because repair
-# after the tree stops with ODB-0445 on rule nets.
+# Tap buffers, at most eight branches each
+set tap_master [[ord::get_db] findMaster sg13g2_buf_16]
+set branch_names [lsort [dict keys $branches]]
+set slots [expr {[llength $branch_names] + [llength $direct_loads]}]
+set tap_count [expr {int(ceil($slots / 8.0))}]
+set tap_nets {}
+for {set index 0} {$index < $tap_count} {incr index} {
+    set buffer [odb::dbInst_create $block $tap_master "clock_tap_$index"]
+    set net [odb::dbNet_create $block "clock_tap_net_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $tap_net
+    [$buffer findITerm X] connect $net
+    set middle [expr {($index + 0.5) * $slots / $tap_count - [llength $branch_names] / 2}]
+    $buffer setLocation [expr {$tap_x + [ord::microns_to_dbu 20.0]}] \
+        [expr {$tap_y + round([ord::microns_to_dbu 10.0] * $middle)}]
+    $buffer setPlacementStatus PLACED
+    lappend tap_nets $net
+}
+
+# Branch buffers on an L path from the tap to the sink centroid: the first beside the gate, the
+# others evenly spaced, the last at the centroid. Gates and first buffers stand in two columns
+# 10 um apart along the corridor, because stacked at one point the legalizer moved them and
+# their delay cells up to 127 um. Four buffers a branch cover the longest path
+# of about 900 um in steps of 300 um.
+set stages 4
+set branch_nets {}
+set end_nets {}
+set index 0
+foreach branch $branch_names {
+    set gate [dict get $branches $branch gate]
+    set loads [dict get $branches $branch loads]
+    set points [dict get $branches $branch points]
+    set sum_x 0
+    set sum_y 0
+    foreach point $points {
+        set sum_x [expr {$sum_x + [lindex $point 0]}]
+        set sum_y [expr {$sum_y + [lindex $point 1]}]
+    }
+    set end_x [expr {$sum_x / [llength $points]}]
+    set end_y [expr {$sum_y / [llength $points]}]
+    set feed [lindex $tap_nets [expr {$index * $tap_count / $slots}]]
+    set start_x [expr {$tap_x - [ord::microns_to_dbu 20.0] * ($index % 2)}]
+    set start_y [expr {$tap_y + [ord::microns_to_dbu 10.0] * ($index - [llength $branch_names] / 2)}]
+
+    # The gate moves to the tap, and its registers move to the branch's last net
+    if {$gate ne {}} {
+        set output_net [clock_cell_output $gate]
+        foreach iterm [$output_net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        set clock_pin [$gate findITerm CLK]
+        $clock_pin disconnect
+        $clock_pin connect $feed
+        $gate setLocation $start_x $start_y
+        $gate setPlacementStatus PLACED
+        set previous $output_net
+    } else {
+        set previous $feed
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+    }
+
+    set east [expr {$end_x - $start_x}]
+    set north [expr {$end_y - $start_y}]
+    set length [expr {abs($east) + abs($north)}]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set distance [expr {$length * $stage / ($stages - 1)}]
+        if {$distance <= abs($north)} {
+            set x $start_x
+            set y [expr {$start_y + ($north >= 0 ? $distance : -$distance)}]
+        } else {
+            set x [expr {$start_x + ($east >= 0 ? 1 : -1) * ($distance - abs($north))}]
+            set y $end_y
+        }
+        set buffer [odb::dbInst_create $block $tap_master "clock_branch_${index}_$stage"]
+        set net [odb::dbNet_create $block "clock_branch_net_${index}_$stage"]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $previous
+        [$buffer findITerm X] connect $net
+        $buffer setLocation [expr {$x - [$tap_master getWidth] / 2}] [expr {$y - [$tap_master getHeight] / 2}]
+        $buffer setPlacementStatus PLACED
+        if {$stage < $stages - 1} {
+            lappend branch_nets $net
+        }
+        set previous $net
+    }
+    foreach iterm $loads {
+        $iterm connect $previous
+    }
+    lappend end_nets $previous
+    utl::info FLW 924 [format "Branch %d %-12s %4d sinks, %4.0f um from the tap to (%.1f, %.1f)" \
+        $index $branch [llength $points] [ord::dbu_to_microns $length] \
+        [ord::dbu_to_microns $end_x] [ord::dbu_to_microns $end_y]]
+    incr index
+}
+foreach iterm $direct_loads {
+    $iterm disconnect
+    $iterm connect [lindex $tap_nets end]
+}
+utl::info FLW 922 [format "Trunk of %d sg13g2_buf_16, %.0f um from the pad to the tap at (%.1f, %.1f), %d branches" \
+    [expr {$segments + 1}] [ord::dbu_to_microns $trunk_length] \
+    [ord::dbu_to_microns $tap_x] [ord::dbu_to_microns $tap_y] [llength $branch_names]]
+
+# Double width and spacing on the trunk, the tap nets and the branches. The trees below get no
+# rule, because repair after the tree stops with ODB-0445 on rule nets.
 create_ndr -name clock_trunk -width {*2} -spacing {*2}
-foreach net [lrange $trunk_nets 0 end-1] {
+foreach net [concat [list $root_net] $trunk_nets $tap_nets $branch_nets] {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
-assign_ndr -ndr clock_trunk -net [$root_net getName]
 
-# The tree builder works only below the tap, on every other clock net that it lists. The
+# The tree builder works below the branch ends only, on every clock net under them. The
 # nets of SCLK and TCK are collected from their own pads.
-set tree_nets [list [$tap_net getName]]
-foreach net [lrange $clk_nets 1 end] {
-    lappend tree_nets [$net getName]
+set tree_nets {}
+foreach end_net $end_nets {
+    lassign [collect_clock_nets $end_net] nets sinks
+    lappend tree_nets {*}[lmap net $nets {$net getName}]
+}
+foreach iterm $direct_loads {
+    lassign [collect_clock_nets [clock_cell_output [$iterm getInst]]] nets sinks
+    lappend tree_nets {*}[lmap net $nets {$net getName}]
 }
 foreach pad_name {u_pad_spi_sclk u_pad_tck} {
     set pad [$block findInst $pad_name]

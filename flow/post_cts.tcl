@@ -3,13 +3,18 @@
 # Port budgets count from the propagated clock, so the constraints are read again now
 set ::clock_tree_built 1
 source $::env(MADANGA_SDC)
+
+# The tree was built with the platform's clock wire values, but balancing and repair take the
+# scaled values of every other estimate: with the platform's, the balanced tree read up to 1 ns
+# later behind small trees once timed with global-route parasitics (trial on this netlist).
+source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 
-# The tree builder builds each gate's tree from the tap and then moves the gate beside its
-# registers, so the gate's own output (sg13g2_slgcp_1, the kit's only clock gate) drives the wire
-# back to its tree: 145 fF at a 0.92 ns slew and 0.84 ns of gate delay behind the FxLMS gate, and
-# up to 1.07 ns of slew at the lane gates (run signoff_1239). A gate whose loads lie over 40 um
-# away gets a sg13g2_buf_16 beside its output, which drives that wire in its place.
+# The small gates inside the units (biquad section states, CIC stages) stay where placement put
+# them, and the tree builder may start their trees far off, so the gate's own output
+# (sg13g2_slgcp_1, the kit's only clock gate) would drive that wire: 145 fF at a 0.92 ns slew
+# behind the FxLMS gate in run signoff_1239. A gate whose loads lie over 40 um away gets a
+# sg13g2_buf_16 beside its output, which drives that wire in its place.
 proc buffer_clock_gates {reach} {
     set block [ord::get_db_block]
     set count 0
@@ -118,12 +123,69 @@ proc by_distance {x0 y0 a b} {
 utl::info FLW 946 "[split_clock_fanout 8] buffers added to split clock nets over a fanout of 8"
 estimate_parasitics -placement
 
+# Leaves whose far sinks see over 120 ps of slew at the slow corner on these estimates hand
+# those sinks to a second sg13g2_buf_16 among them, which leaves room for the longer routed
+# wires under the 150 ps that every clock pin must meet at the slow corner
+proc split_slow_leaves {limit} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set output [$inst findITerm X]
+        set net [$output getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set loads {}
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            set pin [sta::find_pin $name]
+            if {$pin ne "NULL"} {
+                set slew [get_property $pin slew_max]
+                if {[string is double -strict $slew]} {
+                    set worst [expr {max($worst, $slew)}]
+                }
+            }
+            lassign [$iterm getAvgXY] found x y
+            lappend loads [list $x $y $name]
+        }
+        if {$worst <= $limit || [llength $loads] < 2} {
+            continue
+        }
+        lassign [$output getAvgXY] found x0 y0
+        set loads [lsort -command [list by_distance $x0 $y0] $loads]
+        set far [lrange $loads [expr {[llength $loads] / 2}] end]
+        set sum_x 0
+        set sum_y 0
+        foreach load $far {
+            set sum_x [expr {$sum_x + [lindex $load 0]}]
+            set sum_y [expr {$sum_y + [lindex $load 1]}]
+        }
+        insert_buffer -buffer_cell sg13g2_buf_16 -net [$net getName] \
+            -load_pins [lmap load $far {lindex $load 2}] \
+            -location [list [ord::dbu_to_microns [expr {$sum_x / [llength $far]}]] \
+                           [ord::dbu_to_microns [expr {$sum_y / [llength $far]}]]] \
+            -buffer_name "clkbuf_leaf_split_$count" -net_name "clknet_leaf_split_$count"
+        incr count
+    }
+    return $count
+}
+
+utl::info FLW 950 "[split_slow_leaves 0.120] clock nets split for slew at their far sinks"
+estimate_parasitics -placement
+
 # Branch latencies at the slow corner
-# The tree builder balances each listed net on its own, so a gated branch arrives one gate and
-# a few buffer levels after the registers that hang straight from the tap, and SRAMs arrive
-# before the registers behind the same gate. Every root buffer below the tap, and every SRAM
-# clock pin, gets delay cells at its input until its mean latency is within the tolerance of
-# the latest one. The latest mean is fixed first, so that the cells never chase each other.
+# The branches match in buffers, but the local trees differ in depth, an ungated branch has no
+# gate, and SRAMs arrive before the registers behind the same gate. Every branch's first buffer,
+# and every SRAM clock pin, gets delay cells at its input until its mean latency is within the
+# tolerance of the latest one, so that a gated branch's cells sit after its gate and stop with
+# it. The latest mean is fixed first, so that the cells never chase each other.
 proc sink_latencies {} {
     set latency [dict create]
     foreach pin [get_pins -hierarchical * -filter "is_register_clock==1"] {
@@ -166,60 +228,13 @@ proc branch_mean {branch latency} {
     return [expr {$count ? $sum / $count : -1.0}]
 }
 
-# Root buffers below a net, through tree buffers, gates and the gates' own buffers. A root is
-# a buffer with no gate below it, so the tree builder's separate trees for registers and for
-# SRAMs behind one gate are two roots. The dummy loads that the tree builder adds have no output net and are left out.
-proc tree_roots {net} {
-    set roots {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        set output [clock_cell_output $inst]
-        if {$output eq "NULL"} {
-            continue
-        }
-        if {[string match sg13g2_slgcp_* $master]} {
-            lappend roots {*}[tree_roots $output]
-        } elseif {[string match sg13g2_buf_* $master]} {
-            if {[has_gate $output] || [string match clkbuf_gate_* [$inst getName]]} {
-                lappend roots {*}[tree_roots $output]
-            } else {
-                lappend roots $inst
-            }
-        }
-    }
-    return $roots
-}
-
-proc has_gate {net} {
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match sg13g2_slgcp_* $master]} {
-            return 1
-        }
-        if {[string match sg13g2_buf_* $master] && [clock_cell_output $inst] ne "NULL"
-            && [has_gate [clock_cell_output $inst]]} {
-            return 1
-        }
-    }
-    return 0
-}
-
+# Each branch below the tap starts with its first buffer, right after the engine gate
 set block [ord::get_db_block]
-set tap_index 0
-while {[$block findNet "clock_trunk_net_[expr {$tap_index + 1}]"] ne "NULL"} {
-    incr tap_index
-}
 set branches {}
-foreach root [tree_roots [$block findNet "clock_trunk_net_$tap_index"]] {
-    lappend branches [list $root [list A]]
+foreach inst [$block getInsts] {
+    if {[regexp {^clock_branch_[0-9]+_0$} [$inst getName]]} {
+        lappend branches [list $inst [list A]]
+    }
 }
 # An SRAM's clock pins on one net (functional and BIST clock) form one branch, so that delay
 # cells move them together
@@ -306,6 +321,34 @@ foreach branch $branches mean $means {
 }
 utl::info FLW 942 "$delay_count delay cells balance the branches below the tap"
 
+# A delay cell's weak output gave SRAM clock pins 0.28 to 0.31 ns of slew at global route
+# (trial on this netlist), so a buffer stands between the last delay cell and the pins.
+set sram_buffers 0
+foreach branch $branches {
+    lassign $branch inst pin_names
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set iterm [$inst findITerm [lindex $pin_names 0]]
+    set delayed 0
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal] && [string match sg13g2_dlygate* [[[$other getInst] getMaster] getName]]} {
+            set delayed 1
+        }
+    }
+    if {!$delayed} {
+        continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [[$iterm getNet] getName] \
+        -load_pins [lmap pin $pin_names {string cat [$inst getName] / $pin}] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name "clock_sram_$sram_buffers" -net_name "clock_sram_net_$sram_buffers"
+    incr sram_buffers
+}
+utl::info FLW 949 "$sram_buffers SRAM clock inputs get a buffer after their delay cells"
+estimate_parasitics -placement
+
 # CLK latency over the sinks of every branch. The stock reports stop inside a hook (can't
 # read "clks"), and the SPI clock mux is left out because SCLK passes it in function mode.
 set latency [sink_latencies]
@@ -355,3 +398,6 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_worst_slack -min -digits 3
+
+# Resets and scan paths in the test modes, whose constraints the function repair never reads
+source $::env(DESIGN_DIR)/repair_modes.tcl
