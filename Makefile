@@ -48,7 +48,7 @@ FINAL_HASH     := $(call content_hash,$(FINAL_INPUTS),$(ROUTE_HASH))
 GDS_HASH       := $(call content_hash,$(GDS_INPUTS),$(FINAL_HASH))
 
 .PHONY: all synth floorplan place cts grt route final gds report-place check-floorplan check-scan \
-        model-test four-state early bench ci signoff own-checks clean
+        model-test four-state out-stage mute-proof early bench ci signoff own-checks clean
 
 all: gds
 
@@ -175,7 +175,16 @@ model-test:
 four-state:
 	bash scripts/four_state.sh
 
-ci: bench model-test four-state check-floorplan check-scan early
+# Output stage's clamps and overload reset, which the pins cannot reach
+out-stage:
+	bash tb/out_stage_test.sh
+
+# Proof that the mute condition's enable_frame term is redundant (a mutant that no test can catch)
+mute-proof:
+	rm -rf build/mute_term_proof
+	cd tests && sby -f -d ../build/mute_term_proof mute_term.sby proof
+
+ci: bench model-test four-state out-stage mute-proof check-floorplan check-scan early
 
 # Whole sign-off from a clean build. OWN_CHECKS holds the project's own check commands,
 # separated by semicolons. Each runs whatever the verdict of the others.

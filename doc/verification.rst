@@ -7,6 +7,8 @@ output of every case and has its own tests of the arithmetic that the chip canno
 pins.
 A self-checking top-level testbench drives the chip through its pins only, in ten runs, and
 compares its PDM output bit for bit with the model.
+Two more runs of it close the acoustic loop and shift in scan mode, and a unit test reaches the
+modulator's clamps.
 The sign-off command ``signoff`` then judges the testbench, the netlists, the constraints and
 the layout, and a few scripts of our own cover what it does not measure.
 
@@ -172,11 +174,214 @@ In the workload run the bench reads a feedback latency of 37 cycles and a pass o
 Sign-off takes these two figures as the goals ``bench_max_fb_latency_cycles`` (at most 72)
 and ``bench_max_lms_pass_cycles`` (at most 1,440).
 
-Note that the bench drives the microphones open-loop from the case files.
-The error microphone does not hear the chip's own output, so the workload run checks the
+Note that these ten runs drive the microphones open-loop.
+The error microphone does not hear the chip's own output there, so the workload run checks the
 adaptation arithmetic bit for bit but shows no cancelling loop.
-Closed-loop convergence is shown only by the model's ``test_update_sign`` and
-``test_dc_offset``.
+
+Runs outside the gate-level simulation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two more runs of the same bench are listed as an extra bench in ``signoff/madanga.toml``.
+Sign-off's mutant check runs them, and by its manual so does its coverage check.
+Its bench check does not, and a release does not count them.
+They are meant to stay out of the gate-level simulation, which no sign-off run has checked yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 6 82
+
+   * - Run
+     - Seed
+     - Checks
+   * - ``scan``
+     - 12
+     - three bursts of 16 cycles of ``scan_en`` (two in SCAN_MODE, one outside it) while ANC
+       runs at full gain, with every ``amp_dat`` bit from the start frame against the
+       modulator's idle pattern
+   * - ``loop``
+     - 11
+     - FxLMS with the error microphone in the loop, first on band-limited noise and then on a
+       tone, with the attenuation of each printed as a ``FIGURE`` line
+
+The ``scan`` run uses the fact that ``scan_en`` opens every clock gate whatever ``test_mode``
+is.
+Microphone ff0 and the feedback microphone hear the same bits, and their chains are set to +1
+and -1 (feedforward chain 1 is silent), so v is 0 in every sample as long as both CICs take the
+same clocks.
+The bench then expects the modulator's idle pattern from its reset state, computed slot by slot
+from the equations of the specification (section "Delta-sigma modulator").
+A gate that the burst fails to open in one CIC only leaves v away from 0 for two samples, which
+shows in the bits.
+The bursts fall at ``sub_cnt`` 200, where the biquad engine and the output stage are idle.
+The RTL has no scan chains, and on a netlist the bursts would shift the chains, so this run
+cannot join the ten runs that gate-level simulation repeats.
+
+Closed loop
+~~~~~~~~~~~
+
+In the ``loop`` run the bench keeps an acoustic model at the bit-slot rate.
+Microphone ff0 hears a source x, and the error microphone hears the primary noise
+d = 0.2 x delayed by 384 slots (12 frames) plus the amplifier's bit (+1 or -1) delayed by 24
+slots at a gain of 0.6.
+Each microphone turns its level back into bits with a first-order modulator, and microphone ff1
+hears silence.
+Every biquad chain is silent, so only the adaptive path reaches the amplifier.
+Before the start the run clears every SRAM with MBIST over the TAP, whose last March element
+leaves zeros, so that only the model taps that are not zero need to be written.
+
+The secondary-path model is a triangle 1.5 frames wide on each side of 7.44 frames, with the
+path's gain 0.6 x 8/19 (the amplifier's full density is 19/8 of full scale).
+The centre is where y[m] reaches err in the chip, counted in bit slots:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Slot
+   * - y[m] enters output samples 4m + 8 to 4m + 11, and the interpolator reaches v[k] at slot
+       8k + 17
+     - 32m + 93
+   * - modulator, low-frequency delay of D(1)/D(z)
+     - about + 10
+   * - speaker path and the error microphone's modulator
+     - + 24.5
+   * - err[n] is centred at slot 32n - 110.5 (FIR centre at CIC sample 4n - 12.5, CIC centre
+       10.5 slots before the last bit of its sample)
+     - n = m + 238 / 32 = m + 7.44
+
+The blocker's tail, 1/4096 of the gain per tap, matters only near its 3.7 Hz corner and is
+left out.
+In development runs (MU 4,096) a sweep of the centre on a 12 kHz tone, where one frame of
+error costs 45 degrees, gave the fastest convergence at 7.44 among 6, 7, 7.44, 8 and 9 frames.
+
+.. list-table:: Run test=loop,seed=11 (RTL frozen at e7fdb60)
+   :header-rows: 1
+
+   * - Source
+     - MU
+     - Adaptation
+     - Attenuation
+     - Required
+   * - noise, 1 to 4 kHz (two-pole high-pass and low-pass), 0.15 rms at ff0
+     - 14,000
+     - 390 frames from the start, measured over the next 64
+     - 6.2 dB
+     - 3 dB
+   * - 3 kHz tone, 0.3 peak at ff0
+     - 8,192
+     - 180 frames from a new start after ``rst_n``, measured over the next 32
+     - 31.2 dB
+     - 20 dB
+
+The attenuation is the power of d against the power of the error microphone's level, both
+through three 32-slot boxcars (nulls at every multiple of 96 kHz).
+Development runs on seeds 11 to 14 gave 6.2 to 11.2 dB on the noise and 30.3 to 32.5 dB on
+the tone.
+With the model's sign inverted the run fails, at -18.1 dB on the noise and -16.0 dB on the
+tone.
+Both figures include the ramp of gl over the first 64 frames of each start.
+The noise converges slowly because its power spreads over about a dozen of the filter's
+frequency bins, while one tone puts all of it into one.
+MU is set for each source: the loop delay of about 8.5 frames makes the tone ring above 8,192,
+and in development runs the noise diverged with MU at 24,000 and above.
+The run takes about 7 s in Verilator.
+
+Output stage unit test
+~~~~~~~~~~~~~~~~~~~~~~
+
+``bash tb/out_stage_test.sh`` runs ``tb/out_stage_tb.sv`` on ``rtl/out_stage.sv`` in Icarus
+Verilog with the kit's cell models and passes on ``OUT-STAGE PASS``.
+``RTL=folder`` runs it on another copy of the RTL and ``OUT=folder`` moves its build.
+The test drives the stage from its own time base with a DC of half full scale on ``y_fb`` and
+waits 20 frames, so that q equals v in every slot.
+It then writes a state into the integrator ring between two slot sequences and follows the
+loop of the specification slot by slot: the launched bit, all four integrators after each step,
+and ``overload`` against the count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - State written (x1, x2, x3, x4)
+     - Result
+   * - single excursion
+     - 340275435, 29532777, 465857236, 490788372
+     - 12 clamped slots, no reset, ``overload`` clears
+   * - limit cycle
+     - -2^29, 2^29 - 1, -2^29, 2^29 - 1
+     - 36 clamped slots, one overload reset, ``overload`` clears
+
+The first state came from a search over random states of the same loop, which showed that
+nearly every state far outside the stable range ends in the limit cycle.
+The test fails with the clamp removed (x4 reaches 643,659,853 against 536,870,911 in the first
+slot) and with the overload reset removed (x1 stays 15,728,640 where the loop clears it, in the
+53rd slot of the limit cycle).
+
+Mutants
+-------
+
+Sign-off's mutant check draws 30 mutants over all modules (bar 26) and 20 more in control logic
+(bar 14) and runs every bench run on each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Bench
+     - All modules
+     - Control logic
+   * - signoff_1923
+     - ten runs
+     - 25 of 30
+     - 19 of 20
+   * - this bench (RTL of e7fdb60)
+     - ten runs and the extra bench
+     - 26 of 30 (25 of 30 by the ten runs alone)
+     - 19 of 20
+
+The survivors of signoff_1923 and what became of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 60
+
+   * - Mutant
+     - Change
+     - Fate
+   * - 16
+     - scan enable of ``u_pdm_fb.u_comb_high_gate`` stuck at 0
+     - caught by the ``scan`` run
+   * - 24
+     - ``~enable_frame`` stuck at 1 in ``mute`` (``rtl/out_stage.sv``)
+     - equivalent. ``ga_next`` is 0 only when ``enable_frame`` is clear, because ga never
+       exceeds 64. ``tests/mute_term.sby`` (task ``proof``) proves by k-induction that the
+       condition without the term equals ``mute`` in every reachable state of the stage, with
+       ``ga <= 64`` as the strengthening invariant. Its task ``inverted`` puts ``enable_frame``
+       in place of the term and fails at step 22. The proof opens the datapath's clock gate in
+       every cycle, which the mute logic does not read.
+   * - 12
+     - release of the SPI unit's CLK-side reset on the time base's edge, one edge early
+     - survives. The write and read toggles are cleared by ``rst_n`` and change only at SCLK
+       edges 7 and 39 of a frame, which cannot start before ``rst_n`` rises, so every register
+       of the unit still sees its reset value at the early edge. Only an SCLK about 13 times
+       faster than CLK could show it. In SCAN_MODE the mutant releases one edge late instead,
+       still 8 edges ahead of the first request. Not proved.
+   * - 18
+     - load condition of ``reg_addr`` inverted (``rtl/spi_slave.sv``)
+     - survives. ``reg_addr`` then loads in every cycle without a request and holds in the
+       request cycle, which gives the same address unless ``held_addr`` changes in the cycle
+       before a request. It changes at SCLK edge 7 only, two or more CLK edges ahead of the
+       read request that it goes with and at least 450 ns after the write request before it.
+       Not proved.
+   * - 20
+     - hold value of one bit of lane 1's weight read register stuck at 0
+     - survives. The readers traced in the RTL (the filter and update phases, the host read and
+       the MBIST check) take the register in the first cycle after its load. Not proved.
+
+``cd tests && sby -f mute_term.sby --prefix ../build/mute_term proof`` runs the proof in
+about one second.
+The control-logic survivor, 99 (``run`` stuck at 0 in the biquad engine's ``stop``), was not
+looked at.
 
 Four-state simulation
 ---------------------
@@ -280,21 +485,19 @@ the run records; run signoff_1923 lists those of the layout of flow_1923.
 Known weaknesses
 ----------------
 
-* The bench is open-loop, as described above.
+* The ten runs are open-loop. The closed loop of the ``loop`` run uses a model of the acoustics
+  in the bench, a pure delay and gain each way, and runs only on the RTL.
 * The modulator's clamps and overload recovery cannot be reached from the pins.
   Full scale lies 3 dB below the loop's maximum stable amplitude, and the ``sat_24`` of the sum
   keeps every input at or below full scale, so the ``overload`` run can only show that no
   clamp acts.
-  In the RTL the clamps and the overload reset are exercised only by a unit-level test outside
-  this repository, and in the model by ``test_modulator``.
+  The output stage unit test reaches them by writing the integrator states, and the model by
+  ``test_modulator``.
 * SRAM power comes from the kit's Liberty views of the macros, so every power figure that
   includes the SRAMs is an estimate.
 * The ten runs are judged on the RTL. Coverage of lines and branches passes (sign-off run of
-  commit 3237262). The mutant check catches 25 of 30 mutants in its general draw, one short of
-  its bar, and 19 of 20 in control logic. The five survivors change nothing seen at the pins in
-  function mode: a one-cycle earlier release of the SPI reset, a clock gate's scan enable, a
-  redundant load condition, the hold value of a weight read register that nothing reads after
-  its load cycle, and a redundant term of the mute condition. In runs signoff_1239 and
+  commit 3237262). The mutant check's bar is met only with the ``scan`` run of the extra
+  bench, which a release does not count (section "Mutants"). In runs signoff_1239 and
   signoff_1923 the ten runs also passed on the synthesis netlist and on the final netlists of
   flow_1239 and flow_1923, with the SRAMs started at ones and at three random fills (gatesim,
   20 of 20 items).

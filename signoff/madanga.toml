@@ -13,6 +13,14 @@ synth = "$results/1_2_yosys.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 
+# Bench runs that stay out of the gate-level runs: the scan_en bursts of +test=scan would shift
+# the netlist's scan chains, which the RTL does not have, and +test=loop is a 7 ms closed loop
+[[extra_bench]]
+top = "madanga_tb"
+files = ["tb/spi_master.sv", "tb/spi_second_slave.sv", "tb/jtag_driver.sv", "tb/pdm_microphone.sv",
+         "tb/amp_monitor.sv", "tb/madanga_tb.sv"]
+plusargs = ["+test=scan +seed=12", "+test=loop +seed=11"]
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 

@@ -167,10 +167,12 @@ module madanga_tb;
         .quiet        (amp_quiet)
     );
 
-    // The microphones are driven open-loop, so the error microphone never hears the chip's output
+    // Microphone sources. Only MIC_LOOP lets the error microphone hear the chip's output.
     localparam int MIC_CASE  = 0;
     localparam int MIC_NOISE = 1;
     localparam int MIC_DC    = 2;
+    localparam int MIC_TWIN  = 3;
+    localparam int MIC_LOOP  = 4;
 
     int   mic_mode;
     int   mic_slots;
@@ -191,12 +193,17 @@ module madanga_tb;
         return hash[9];
     endfunction
 
-    // Case data by slot with PDM silence after it, noise, or +0.5 of full scale DC on the feedback microphone
+    // Case data by slot with PDM silence after it, noise, +0.5 of full scale DC on the feedback
+    // microphone, the same noise on ff0 and the feedback microphone, or the acoustic loop
     function automatic logic mic_source(int channel, int slot);
         if (mic_mode == MIC_CASE)
             return (slot < mic_slots) ? mic_bits[slot][channel] : slot[0];
         if (mic_mode == MIC_DC && channel == 2)
             return (slot % 4) != 3;
+        if (mic_mode == MIC_TWIN)
+            return noise_bit(channel == 1 ? 1 : 2, slot);
+        if (mic_mode == MIC_LOOP)
+            return loop_bit(channel, slot);
         return noise_bit(channel, slot);
     endfunction
 
@@ -841,6 +848,51 @@ module madanga_tb;
             fail($sformatf("amp_dat holds one value for %0d slots", longest + 1));
         note($sformatf("amp_dat density bounded, longest run %0d bits", longest + 1));
     endtask
+
+    // Modulator of the specification (section "Delta-sigma modulator"), one step per bit slot.
+    // modulator_state holds x1 to x4.
+    localparam longint MODULATOR_A1  = 19922944;
+    localparam longint MODULATOR_A2  = 51763322;
+    localparam longint MODULATOR_A3  = 61397297;
+    localparam longint MODULATOR_A4  = 80057137;
+    localparam longint MODULATOR_TOP = 536870911;
+    localparam longint MODULATOR_BOTTOM = -536870912;
+
+    longint modulator_state [4];
+    int     modulator_count;
+
+    task automatic modulator_reset();
+        foreach (modulator_state[index])
+            modulator_state[index] = 0;
+        modulator_count = 0;
+    endtask
+
+    function automatic longint modulator_clamp(longint value);
+        return value > MODULATOR_TOP ? MODULATOR_TOP : (value < MODULATOR_BOTTOM ? MODULATOR_BOTTOM : value);
+    endfunction
+
+    // Returns the bit launched in the slot, then steps with the slot's input q
+    function automatic logic modulator_step(longint q);
+        logic   launched = modulator_state[3] >= 0;
+        longint feedback = launched ? 1 : -1;
+        longint sums [4];
+        bit     clamped = 1'b0;
+        sums[3] = modulator_state[3] + (modulator_state[2] >>> 1) - feedback * MODULATOR_A4;
+        sums[2] = modulator_state[2] + (modulator_state[1] >>> 2) - feedback * MODULATOR_A3;
+        sums[1] = modulator_state[1] + (modulator_state[0] >>> 2) - feedback * MODULATOR_A2;
+        sums[0] = modulator_state[0] + q - feedback * MODULATOR_A1;
+        foreach (sums[index])
+            clamped |= sums[index] != modulator_clamp(sums[index]);
+        if (clamped)
+            modulator_count++;
+        else if (modulator_count > 0)
+            modulator_count--;
+        foreach (sums[index])
+            modulator_state[index] = modulator_count == 32 ? 0 : modulator_clamp(sums[index]);
+        if (modulator_count == 32)
+            modulator_count = 0;
+        return launched;
+    endfunction
 
     // Bank switch at sample K_SW
     task automatic test_bank();
@@ -1519,6 +1571,311 @@ module madanga_tb;
             fail($sformatf("%s: BYPASS shifted 0x%05h for 0x%05h", what, captured[19:0], pattern[19:0]));
     endtask
 
+    // Coefficients grouped by value, so that MEM_WDATA_LO is written once per value
+    task automatic load_coef_words(input int bank);
+        logic [31:0] values [$];
+        for (int index = 128 * bank; index < 128 * bank + 128; index++)
+            if (!coef_image[index][32] && !(coef_image[index][31:0] inside {values}))
+                values.push_back(coef_image[index][31:0]);
+        foreach (values[value])
+            for (int index = 128 * bank; index < 128 * bank + 128; index++)
+                if (!coef_image[index][32] && coef_image[index][31:0] == values[value])
+                    mem_load(COEF_MEMORY, index, {16'h0, values[value]});
+    endtask
+
+    // Chain 0 at +1, chain 1 silent and the feedback chain at -1
+    task automatic load_twin_image();
+        foreach (coef_image[index])
+            coef_image[index] = 33'h1_0000_0000;
+        for (int section = 0; section < 20; section++) begin
+            coef_image[5 * section] = section == 12 ? 33'h0_00C0_0000 : 33'h0_0040_0000;
+            for (int index = 1; index < 5; index++)
+                coef_image[5 * section + index] = 33'h0;
+        end
+        coef_image[30] = 33'h0;
+        select_bank(1, "twin coefficients");
+        load_coef_words(0);
+        select_bank(0, "twin coefficients");
+        expect_no_refusal("twin coefficients");
+    endtask
+
+    // Scan shift bursts while the audio path runs. Microphone ff0 and the feedback microphone
+    // hear the same bits through chains at +1 and -1, so v stays 0 and amp_dat stays the idle
+    // pattern of the modulator only if scan_en clocks every gate of both CICs alike. The bursts
+    // fall at sub_cnt 200, where the biquad engine and the output stage are idle.
+    // The RTL has no scan chains. On a netlist with chains the bursts shift them, so this run
+    // stays out of the gate-level runs.
+    task automatic test_scan();
+        logic [3:0] ir_capture;
+        int frame;
+        longint last;
+        int mismatches = 0;
+        longint first_bad = -1;
+
+        mic_mode = MIC_TWIN;
+        trst_hold();
+        reset_chip(20 * period_ns);
+        jtag.checking = 1'b1;
+        jtag.trst_n = 1'b1;
+        jtag.step(1'b0);
+        load_twin_image();
+        start_anc(1 << ANC_EN, frame, "ANC for scan shift");
+        wait_cycle(longint'(frame + 17) * FRAME);
+        for (int burst = 0; burst < 3; burst++) begin
+            if (burst < 2)
+                jtag.scan_ir(IR_SCAN_MODE, ir_capture);
+            wait_cycle((cycle_now() / SAMPLE + 1) * SAMPLE + 200);
+            @(negedge clk);
+            scan_en = 1'b1;
+            repeat (16) begin
+                scan_in = 4'($urandom);
+                @(negedge clk);
+            end
+            scan_en = 1'b0;
+            scan_in = 4'h0;
+            if (burst < 2)
+                jtag.scan_ir(IR_IDCODE, ir_capture);
+            wait_cycles(3 * SAMPLE);
+        end
+
+        last = cycle_now() / SLOT - 2;
+        if (amp.gaps(32 * frame, int'(last - 32 * frame + 1)) != 0)
+            fail("scan shift: amp_clk skipped slots");
+        modulator_reset();
+        for (longint slot = 32 * frame; slot <= last; slot++)
+            if (amp.bits[slot] !== modulator_step(0)) begin
+                if (first_bad < 0)
+                    first_bad = slot;
+                mismatches++;
+            end
+        if (mismatches != 0)
+            fail($sformatf("scan shift: %0d of %0d amp_dat bits left the idle pattern, first in frame %0d slot %0d",
+                           mismatches, last - 32 * frame + 1, first_bad / 32, first_bad % 32));
+        reg_write(CTRL, 0);
+        note($sformatf("three scan_en bursts of 16 cycles, two in SCAN_MODE: %0d bits of the idle pattern",
+                       last - 32 * frame + 1));
+    endtask
+
+    // Acoustic loop. Microphone ff0 hears the source x, and the error microphone hears the
+    // primary noise d (x through PRIMARY_DELAY slots and PRIMARY_GAIN) plus the amplifier through
+    // the secondary path (SPEAKER_DELAY slots and SPEAKER_GAIN). Microphone ff1 hears silence.
+    // Each microphone is a first-order modulator. The bit of slot n + 1 is formed at the
+    // microphone clock's fall in slot n, after amp_dat of slot n has been launched.
+    localparam int  LOOP_SLOTS    = 2048;
+    localparam int  PRIMARY_DELAY = 384;
+    localparam real PRIMARY_GAIN  = 0.2;
+    localparam int  SPEAKER_DELAY = 24;
+    localparam real SPEAKER_GAIN  = 0.6;
+    localparam real TONE_LEVEL    = 0.3;
+    localparam int  TONE_SLOTS    = 1024;
+
+    // Noise band: two one-pole low-passes at 4 kHz and two high-passes at 1 kHz
+    localparam real NOISE_POLE    = 0.00815;
+    localparam real HIGH_POLE     = 0.00204;
+    localparam real NOISE_LEVEL   = 12.0;
+    localparam int  BOXCAR        = 32;
+
+    localparam int SOURCE_TONE  = 0;
+    localparam int SOURCE_NOISE = 1;
+
+    int   loop_source_kind;
+    real  loop_source [LOOP_SLOTS];
+    real  loop_speaker [LOOP_SLOTS];
+    logic loop_bits [3][LOOP_SLOTS];
+    real  loop_integrator [3];
+    real  noise_state [4];
+    real  boxcar_line [2][3][BOXCAR];
+    real  boxcar_sum [2][3];
+    bit   loop_measuring;
+    real  loop_power [2];
+    int   loop_measured;
+
+    function automatic logic loop_bit(int channel, int slot);
+        return loop_bits[channel][slot % LOOP_SLOTS];
+    endfunction
+
+    task automatic loop_clear();
+        foreach (loop_source[index]) begin
+            loop_source[index] = 0.0;
+            loop_speaker[index] = 0.0;
+        end
+        foreach (loop_bits[channel, index])
+            loop_bits[channel][index] = index[0];
+        foreach (loop_integrator[channel])
+            loop_integrator[channel] = 0.0;
+        foreach (boxcar_line[signal, stage, index])
+            boxcar_line[signal][stage][index] = 0.0;
+        foreach (boxcar_sum[signal, stage])
+            boxcar_sum[signal][stage] = 0.0;
+        foreach (noise_state[index])
+            noise_state[index] = 0.0;
+        loop_measuring = 1'b0;
+    endtask
+
+    function automatic real loop_next_source(int slot);
+        real white;
+        if (loop_source_kind == SOURCE_TONE)
+            return TONE_LEVEL * $sin(6.283185307179586 * real'(slot % TONE_SLOTS) / real'(TONE_SLOTS));
+        white = 2.0 * ($urandom / 4294967296.0) - 1.0;
+        noise_state[0] += NOISE_POLE * (white - noise_state[0]);
+        noise_state[1] += NOISE_POLE * (noise_state[0] - noise_state[1]);
+        noise_state[2] += HIGH_POLE * (noise_state[1] - noise_state[2]);
+        noise_state[3] += HIGH_POLE * (noise_state[1] - noise_state[2] - noise_state[3]);
+        return NOISE_LEVEL * (noise_state[1] - noise_state[2] - noise_state[3]);
+    endfunction
+
+    function automatic logic remodulate(int channel, real level);
+        logic one = loop_integrator[channel] + level >= 0.0;
+        loop_integrator[channel] += level - (one ? 1.0 : -1.0);
+        return one;
+    endfunction
+
+    // Three boxcars of 32 slots (nulls at every multiple of 96 kHz) keep the band that the FIR passes
+    function automatic real boxcar(int signal, int slot, real value);
+        for (int stage = 0; stage < 3; stage++) begin
+            boxcar_sum[signal][stage] += value - boxcar_line[signal][stage][slot % BOXCAR];
+            boxcar_line[signal][stage][slot % BOXCAR] = value;
+            value = boxcar_sum[signal][stage] / BOXCAR;
+        end
+        return value;
+    endfunction
+
+    always @(negedge mic_clk_ff) begin
+        if (mic_mode == MIC_LOOP && timed) begin
+            automatic int now = slot_ff0;
+            automatic int next = slot_ff0 + 1;
+            automatic real primary;
+            automatic real heard;
+            loop_speaker[now % LOOP_SLOTS] = amp_quiet ? 0.0 : (amp_dat ? 1.0 : -1.0);
+            loop_source[next % LOOP_SLOTS] = loop_next_source(next);
+            primary = next >= PRIMARY_DELAY ? PRIMARY_GAIN * loop_source[(next - PRIMARY_DELAY) % LOOP_SLOTS] : 0.0;
+            heard = primary + SPEAKER_GAIN * loop_speaker[(next + LOOP_SLOTS - SPEAKER_DELAY) % LOOP_SLOTS];
+            loop_bits[0][next % LOOP_SLOTS] = remodulate(0, loop_source[next % LOOP_SLOTS]);
+            loop_bits[1][next % LOOP_SLOTS] = next[0];
+            loop_bits[2][next % LOOP_SLOTS] = remodulate(2, heard);
+            primary = boxcar(0, next, primary);
+            heard = boxcar(1, next, heard);
+            if (loop_measuring) begin
+                loop_power[0] += primary * primary;
+                loop_power[1] += heard * heard;
+                loop_measured++;
+            end
+        end
+    end
+
+    // Error power against the primary noise alone over a number of frames
+    task automatic loop_measure(input int frames, output real attenuation_db);
+        loop_power[0] = 0.0;
+        loop_power[1] = 0.0;
+        loop_measured = 0;
+        loop_measuring = 1'b1;
+        wait_cycles(frames * FRAME);
+        loop_measuring = 1'b0;
+        if (loop_measured < 30 * frames || loop_power[0] <= 0.0)
+            fail("closed loop: the acoustic model did not run (bench error)");
+        if (loop_power[1] <= 0.0)
+            attenuation_db = 999.0;
+        else
+            attenuation_db = 10.0 * $log10(loop_power[0] / loop_power[1]);
+    endtask
+
+    // Secondary-path model: a triangle of 1.5 frames half-width round 7.44 frames, which is where
+    // y[m] reaches err (output stage 2.9 frames, modulator 10 slots, SPEAKER_DELAY, CIC and FIR
+    // 3.5 frames), at the path's gain SPEAKER_GAIN x 8 / 19. The blocker's tail of 1/4096 of the
+    // gain per tap only acts near its 3.7 Hz corner and is left out. MBIST leaves every other
+    // word of the bank at 0.
+    localparam real MODEL_CENTRE = 7.44;
+
+    task automatic load_loop_model();
+        real gain = SPEAKER_GAIN * 8.0 / 19.0 * 8388608.0;
+        real shape [12];
+        real total = 0.0;
+        foreach (shape[tap]) begin
+            shape[tap] = 1.0 - (tap > MODEL_CENTRE ? tap - MODEL_CENTRE : MODEL_CENTRE - tap) / 1.5;
+            shape[tap] = shape[tap] < 0.0 ? 0.0 : shape[tap];
+            total += shape[tap];
+        end
+        foreach (shape[tap])
+            if (shape[tap] > 0.0)
+                mem_load(SMODEL_MEMORY, tap, {24'h0, 24'(int'(gain * shape[tap] / total))});
+    endtask
+
+    // MBIST over the TAP, which leaves every SRAM at zero after its last March element
+    task automatic clear_memories();
+        logic [3:0] ir_capture;
+        logic [8:0] result;
+        longint limit = cycle_now() + 40 * FRAME;
+        jtag.trst_n = 1'b1;
+        jtag.step(1'b0);
+        jtag.scan_ir(IR_MBIST, ir_capture);
+        do begin
+            mbist_scan(result);
+            if (cycle_now() > limit)
+                fail("MBIST DONE not seen within 40 frames");
+        end while (!result[0]);
+        if (result[8:1] !== 8'h0)
+            fail($sformatf("MBIST FAIL bits 0x%02h", result[8:1]));
+        jtag.scan_ir(IR_IDCODE, ir_capture);
+        jtag.trst_n = 1'b0;
+        wait_cycles(100);
+        irq_clear_all();
+    endtask
+
+    // FxLMS with the error microphone in the loop, first on band-limited noise (1 to 4 kHz) and
+    // then, after rst_n, on a 3 kHz tone. MU is set for each source: the tone puts all its power
+    // into one frequency, and the loop of about 8.5 frames rings above 8192 on it.
+    localparam int  NOISE_MU        = 14000;
+    localparam int  NOISE_FRAMES    = 390;
+    localparam int  NOISE_MEASURE   = 64;
+    localparam real NOISE_MIN_DB    = 3.0;
+    localparam int  TONE_MU         = 8192;
+    localparam int  TONE_FRAMES     = 180;
+    localparam int  TONE_MEASURE    = 32;
+    localparam real TONE_MIN_DB     = 20.0;
+
+    task automatic test_loop();
+        int frame;
+        real noise_db;
+        real tone_db;
+        logic [31:0] status;
+
+        loop_clear();
+        loop_source_kind = SOURCE_NOISE;
+        mic_mode = MIC_LOOP;
+        trst_hold();
+        reset_chip(20 * period_ns);
+        clear_memories();
+        load_loop_model();
+        reg_write(MU, NOISE_MU);
+        start_anc(7, frame, "closed loop on noise");
+        wait_cycle(longint'(frame + NOISE_FRAMES) * FRAME);
+        loop_measure(NOISE_MEASURE, noise_db);
+        $display("FIGURE closed_loop_noise_attenuation_db %.1f", noise_db);
+        note($sformatf("closed loop noise attenuation %.1f dB after %0d frames", noise_db, NOISE_FRAMES));
+        status_read(status);
+        if (status[1:0] !== 2'b11 || status[OVERLOAD])
+            fail($sformatf("closed loop on noise: STATUS 0x%03h", status));
+
+        // rst_n forgets the weights, and the model stays in its SRAM
+        loop_source_kind = SOURCE_TONE;
+        pulse_reset(RST_MIN_NS);
+        reg_write(MU, TONE_MU);
+        start_anc(7, frame, "closed loop on a tone");
+        wait_cycle(longint'(frame + TONE_FRAMES) * FRAME);
+        loop_measure(TONE_MEASURE, tone_db);
+        $display("FIGURE closed_loop_tone_attenuation_db %.1f", tone_db);
+        note($sformatf("closed loop tone attenuation %.1f dB after %0d frames", tone_db, TONE_FRAMES));
+        status_read(status);
+        if (status[1:0] !== 2'b11 || status[OVERLOAD])
+            fail($sformatf("closed loop on a tone: STATUS 0x%03h", status));
+
+        if (noise_db < NOISE_MIN_DB)
+            fail($sformatf("closed loop: noise attenuated by %.1f dB, at least %.1f dB expected", noise_db, NOISE_MIN_DB));
+        if (tone_db < TONE_MIN_DB)
+            fail($sformatf("closed loop: tone attenuated by %.1f dB, at least %.1f dB expected", tone_db, TONE_MIN_DB));
+        reg_write(CTRL, 0);
+    endtask
+
     task automatic test_tap();
         logic [63:0] captured;
         logic [63:0] pattern;
@@ -1777,6 +2134,8 @@ module madanga_tb;
             "resets":   limit_frames = 200;
             "tap":      limit_frames = 40;
             "mbist":    limit_frames = 200;
+            "loop":     limit_frames = 800;
+            "scan":     limit_frames = 60;
             default:    fail($sformatf("unknown test %s", test_name));
         endcase
         fork
@@ -1802,6 +2161,8 @@ module madanga_tb;
             "resets":   test_resets();
             "tap":      test_tap();
             "mbist":    test_mbist();
+            "loop":     test_loop();
+            "scan":     test_scan();
         endcase
         note(spi.frames == 0 ? "done" : $sformatf("done after %0d SPI frames", spi.frames));
         $display("BENCH PASS");
