@@ -185,3 +185,86 @@ covers the case.
      - ``spi_miso`` uses a three-state pad, enabled only while CS_N is low and the SPI is out of
        reset.
      - ``+test=spi`` (a second slave on the shared MISO line)
+
+Review of the closure plan
+--------------------------
+
+After the first full layout the clock structure and the closure steps were read again against
+the budgets and the mode changes (C1 to C5).
+The rows K1 to K3 are faults of the plan that the layout of flow_1923 showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A register stage between the host grant and an SRAM moves the access a cycle later, so a
+       grant in the last free cycle before phase F, S or U, or before MBIST, would meet the
+       engine or the BIST guard cycle at the pins.
+     - serious
+     - The grant must look at the memory in the cycle in which the access reaches the pins, and
+       host access must stop that many cycles earlier before MBIST.
+     - open: no register stage has been added (the RTL is unchanged since e7fdb60), so the case
+       cannot arise yet; the bench cases for a request in the last free cycle are not written
+   * - C2
+     - The worst setup path (-12.58 ns) is about 19.5 ns long and 1.79 times slower at the slow
+       corner than at the typical one, so it is slew on long wire; a register stage alone would
+       leave each half near 9.9 ns.
+     - serious
+     - Repair on routed or global-route parasitics first, and add register stages only where a
+       path still fails after it.
+     - trial grtrepair_probe3 (tree of flow_1923): at global route setup -16.12 ns before and
+       -0.69 ns after repair_design and setup repair; not yet in the flow, because its hold
+       repair did not end (flow/route.mk)
+   * - C3
+     - The clock check compared the latest arrival with 3.5 ns, and the budget had no line for
+       the branch from a gate to its engine.
+     - minor
+     - The limit applies to the late arrival with 5% derate, skew is taken less common-path
+       pessimism, and the budget has a branch line of 0.6 ns.
+     - ``scripts/clock_tree.tcl``: on flow_1923 it reads 4.908 ns late and 4.674 ns nominal
+       (the arrivals it compared were already the late ones), skew 2.311 ns with 0.098 ns of
+       common-path pessimism removed
+   * - C4
+     - A leaf of 8 sinks read 157 ps at the typical corner, about 225 to 250 ps at the slow one.
+     - minor
+     - Leaves are split where a sink sees over 120 ps at the slow corner on the tree stage's
+       estimates, and the clock check fails any clock pin over 150 ps at the slow or typical
+       corner.
+     - tree stage (FLW-0950) and ``scripts/clock_tree.tcl``
+   * - C5
+     - The idle list left the register file clocked, and delay cells at gate inputs would run in
+       idle.
+     - minor
+     - Balancing cells stand at the first buffer of each branch, after its gate; the register
+       file stays behind its own gate.
+     - tree stage (FLW-0942); the idle breakdown of flow_1923 (runs/idle_power_1923.rst)
+   * - K1
+     - The plan left the level between the tap and the engine gates to the tree builder, which
+       put four gates 840 um apart on one leaf buffer over 3.2 mm of routed wire (1.08 ns of
+       slew at lane 1's gate) and balanced the result with 278 delay cells.
+     - serious
+     - The level is built by script: gates at the tap, matched branches of four buffers to each
+       engine's centroid, one ungated branch for each unit.
+     - tree stage of flow_0127
+   * - K2
+     - The model bank stands west of the corridor inside the FxLMS controller's logic, so
+       controller nets join cells on both sides of it and route round it (net1711 of
+       flow_1923: 1,935 um routed for a 277 um spanning tree, on the worst path).
+     - serious
+     - Open. The bank would have to move to the core's edge, or the controller's logic be kept
+       to one side of it by a placement region.
+     - ``scripts/path_report.tcl`` on flow_1923 (runs/paths_1923.txt)
+   * - K3
+     - The idle list assumed that only the CICs, the SPI and the TAP run, but 264 control
+       registers of the engines hang straight from the clock and take 1.53 mW in idle.
+     - serious
+     - Open. A prototype puts 78 control registers of the output stage and the FIR behind new
+       gates (0.46 mW less in idle, an estimate); it has not been through the flow.
+     - idle breakdown of flow_1923 (runs/idle_power_1923.rst)
+
