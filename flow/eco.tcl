@@ -1,29 +1,61 @@
-# Repair on the routed layout (ECO), not part of the flow: make does not run it
+# Repair on the extracted routed layout (ECO stage of flow/eco.mk)
 #
-# Placement estimates do not see the detours round the lane stack (design review, R10), so the
-# routed layout is extracted here and repair_design and repair_timing work on what it shows.
-# Cells that were there before stay locked while the new and resized ones are legalised, and
-# only the nets whose cells were added, resized, moved or flipped lose their wires for the
-# router to connect again, with the nets on SRAM and pad pins.
-#
-#   reads  RESULTS_DIR/5_route.odb, 5_route.sdc and the constraints in MADANGA_SDC
-#   writes RESULTS_DIR/5_eco.odb and the extracted SPEF of both corners before and after
-#
-# Where it stands, on the routed layout of flow_1239 (ORFS 'run' target, 4 threads): the
-# extraction reads the worst setup slack as sign-off did (-11.266 ns); repair_design and
-# repair_timing then estimate -5.86 ns (new nets on placement estimates; rebuffering of the
-# worst drivers fails, RSZ-0075). Without the SRAM and pad nets, detailed routing stopped on
-# their off-grid pin connections (DRT-1010); with them (7,617 nets), the incremental global
-# route had not ended after 57 minutes and was stopped. The stage is kept for that work.
+# Placement estimates do not see the detours round the lane stack, so we repair here on the
+# parasitics that sign-off extracted from the same layout, then route only the nets whose pins
+# changed. Parasitic extraction must never run in this session before write_db: OpenRCX
+# reorders every dbWire into multi-point paths, and the router then reads a turn into an
+# extended point (the truncated ends at off-grid SRAM and pad pins) as one diagonal segment and
+# stops with DRT-1010.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
-set ::clock_tree_built 1
-source $::env(MADANGA_SDC)
-set_propagated_clock [all_clocks]
 source $::env(FASTROUTE_TCL)
 
-proc eco_snapshot {} {
+# Function constraints as sign-off reads them
+sta::clear_sta
+set ::env(SIGNOFF_MODE) func
+set ::clock_tree_built 1
+source $::env(MADANGA_SDC)
+
+proc worst_slack_of {scene delay} {
+    set paths [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1 \
+        -sort_by_slack]
+    set worst 1e30
+    foreach path $paths {
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return $worst
+}
+
+proc eco_report {label {file ""}} {
+    utl::info FLW 960 [format "%-22s setup slow %8.3f  fast %8.3f  hold slow %7.3f  fast %7.3f ns" \
+        $label [worst_slack_of slow max] [worst_slack_of fast max] \
+        [worst_slack_of slow min] [worst_slack_of fast min]]
+    utl::info FLW 961 [format "%-22s setup misses %d  hold misses %d  slew %d  capacitance %d" \
+        $label [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+    if {$file ne ""} {
+        sta::redirect_file_begin $::env(REPORTS_DIR)/$file
+        report_check_types -max_slew -max_capacitance -violators
+        report_checks -path_delay max -group_path_count 5 -format full_clock_expanded
+        report_checks -path_delay min -group_path_count 5 -format full_clock_expanded
+        sta::redirect_file_end
+    }
+}
+
+# Markers in the router's last report. The router writes the file even when it ends clean, so a
+# missing file means that the route did not run.
+proc drc_markers {report} {
+    if {![file exists $report]} {
+        utl::error FLW 969 "No router report $report."
+    }
+    set stream [open $report]
+    set count [regexp -all -line {^violation type:} [read $stream]]
+    close $stream
+    return $count
+}
+
+proc cell_state {} {
     set state [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
         dict set state [$inst getName] \
@@ -32,126 +64,211 @@ proc eco_snapshot {} {
     return $state
 }
 
-# Parasitics of the routed wires, with the capacitance of the slow corner at 1.12 times and
-# that of the fast corner at 0.88 times the rules' nominal value
-proc eco_extract {tag} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    adjust_rc -cc_factor 1.12 -gndc_factor 1.12
-    write_spef $::env(RESULTS_DIR)/5_eco_${tag}_slow.spef
-    adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
-    write_spef $::env(RESULTS_DIR)/5_eco_${tag}_fast.spef
-    read_spef -corner slow $::env(RESULTS_DIR)/5_eco_${tag}_slow.spef
-    read_spef -corner fast $::env(RESULTS_DIR)/5_eco_${tag}_fast.spef
-}
-
-proc eco_report {title} {
-    utl::info FLW 960 "$title"
-    report_worst_slack -max -digits 3
-    report_worst_slack -min -digits 3
-    report_tns -digits 3
-    report_check_types -max_slew -max_capacitance -max_fanout -violators
+proc net_pins {} {
+    set pins [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK}} {
+            continue
+        }
+        set names {}
+        foreach iterm [$net getITerms] {
+            lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        foreach bterm [$net getBTerms] {
+            lappend names [$bterm getName]
+        }
+        dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
 }
 
 set block [ord::get_db_block]
 remove_fillers
-eco_extract before
-eco_report "Routed layout before repair:"
-
-set before [eco_snapshot]
-set nets_before [dict create]
-foreach net [$block getNets] {
-    dict set nets_before [$net getName] 1
-}
-
 global_route -start_incremental
-repair_design_helper
-repair_timing_helper -setup
-repair_timing_helper -hold
 
-# Only new and resized cells move in legalisation
+# Sign-off parasitics
+# The placement estimate comes first, so that the resizer estimates every net it changes and
+# keeps the extracted values of all the others. Any edit of the database between the estimate
+# and the repair stops the resizer (EST-0104).
+estimate_parasitics -placement
+read_spef -corner slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef
+read_spef -corner fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
+eco_report "extracted" 6_eco_before.rpt
+
+set cells_before [cell_state]
+set pins_before [net_pins]
+
+# Repair
+set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 10}]
+set cap_margin [expr {[info exists ::env(ECO_CAP_MARGIN)] ? $::env(ECO_CAP_MARGIN) : 10}]
+log_cmd repair_design -slew_margin $slew_margin -cap_margin $cap_margin -match_cell_footprint \
+    -verbose
+eco_report "after repair_design"
+
+# Drivers of nets that still break a slew or capacitance limit
+# repair_design sizes its buffering by the Steiner estimate of a net, which is far shorter than
+# a route round the lane stack, so it leaves most detoured nets alone. Each of them gets a
+# strong buffer beside its driver instead. Output pads are left out, because their limits face
+# the board load.
+set violators [file join $::env(OBJECTS_DIR) eco_violators.rpt]
+report_check_types -max_slew -max_capacitance -violators > $violators
+set stream [open $violators]
+set driven [dict create]
+foreach line [split [read $stream] "\n"] {
+    if {![regexp {^(\S+)/(\S+)\s.*\(VIOLATED\)} $line -> inst_name pin_name]} {
+        continue
+    }
+    # The timer prints bus brackets plain, and the database keeps them escaped
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+        utl::warn FLW 968 "No instance $inst_name for a limit violation in $violators."
+        continue
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+        continue
+    }
+    set driver ""
+    set on_pad 0
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isPad]} {
+            set on_pad 1
+        }
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver ne "" && !$on_pad} {
+        dict set driven [$net getName] $driver
+    }
+}
+close $stream
+set buffer_count 0
+dict for {name driver} $driven {
+    set box [[$driver getInst] getBBox]
+    set dbu [[$block getTech] getDbUnitsPerMicron]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    incr buffer_count
+    insert_buffer -net [get_nets $name] -buffer_cell sg13g2_buf_8 -location [list $x $y] \
+        -buffer_name eco_drive_$buffer_count -net_name eco_drive_net_$buffer_count
+}
+utl::info FLW 967 "$buffer_count nets over a slew or capacitance limit get a buffer at their driver"
+eco_report "after driver buffers"
+
+# Pin swaps and clones touch two nets for little gain, and buffer removal merges nets
+log_cmd repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp \
+    -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -match_cell_footprint -verbose
+eco_report "after setup repair"
+
+log_cmd repair_timing -hold -hold_margin 0 -setup_margin 0 -match_cell_footprint -verbose
+eco_report "after hold repair" 6_eco_repaired.rpt
+
+# Legalize with the old cells locked, so that only new and resized cells move
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
-        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
 }
-detailed_placement
+log_cmd detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 
-# Nets of cells that are new, resized, moved or flipped lose their wires
-set changed_nets [dict create]
-set changed_cells 0
+# Nets to route again: new nets, nets whose pins changed and nets on changed cells
+set touched [dict create]
+set pins_after [net_pins]
+dict for {name pins} $pins_after {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+        dict set touched $name 1
+    }
+}
+set count [dict create new 0 resized 0 moved 0]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
-        incr changed_cells
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-                dict set changed_nets [$net getName] $net
-            }
-        }
-    }
-}
-foreach net [$block getNets] {
-    if {![dict exists $nets_before [$net getName]] && [$net getSigType] in {SIGNAL CLOCK}} {
-        dict set changed_nets [$net getName] $net
-    }
-}
-# Nets on SRAM and pad pins, which lie off the routing grid, lose their wires too: the router
-# reads its own off-grid pin connections back as non-orthogonal wires and stops (DRT-1010)
-set macro_nets 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK} || [dict exists $changed_nets [$net getName]]} {
+    if {![dict exists $cells_before $name]} {
+        dict incr count new
+    } elseif {[lindex [dict get $cells_before $name] 0] ne [lindex $now 0]} {
+        dict incr count resized
+    } elseif {[dict get $cells_before $name] ne $now} {
+        dict incr count moved
+    } else {
         continue
     }
-    set on_macro [expr {[llength [$net getBTerms]] > 0}]
-    foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {[$master isBlock] || [$master isPad]} {
-            set on_macro 1
-            break
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+            dict set touched [$net getName] 1
         }
     }
-    if {$on_macro} {
-        dict set changed_nets [$net getName] $net
-        incr macro_nets
+}
+set max_nets [expr {[info exists ::env(ECO_MAX_NETS)] ? $::env(ECO_MAX_NETS) : 3000}]
+utl::info FLW 962 "[dict get $count new] new, [dict get $count resized] resized and\
+    [dict get $count moved] moved cells, [dict size $touched] nets to route again"
+if {[dict size $touched] > $max_nets} {
+    utl::error FLW 963 "[dict size $touched] nets to route again, more than ECO_MAX_NETS ($max_nets)."
+}
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
     }
 }
-dict for {name net} $changed_nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-utl::info FLW 961 "$changed_cells cells changed, [dict size $changed_nets] nets to route again ($macro_nets on SRAM and pad pins)"
-global_route -end_incremental
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 \
-    -droute_end_iter 64]
-detailed_route {*}$route_args
+log_cmd global_route -end_incremental -congestion_report_file \
+    $::env(REPORTS_DIR)/6_eco_congestion.rpt -verbose
+
+# Route
+global_connect
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
+log_cmd detailed_route {*}$route_args
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
     repair_antennas
-    detailed_route {*}$route_args
+    log_cmd detailed_route {*}$route_args
     incr antenna_rounds
 }
-check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
 if {![design_is_routed]} {
-    utl::error FLW 963 "Unrouted nets after the repair on the routed layout."
+    utl::error FLW 964 "Unrouted nets after the ECO route."
 }
+set markers [drc_markers $::env(REPORTS_DIR)/6_eco_drc.rpt]
+utl::info FLW 965 "$markers router markers after the ECO route"
+if {$markers > 0} {
+    write_db $::env(RESULTS_DIR)/6_eco_unclean.odb
+    utl::error FLW 966 "$markers router markers after the ECO route, see 6_eco_drc.rpt\
+        and 6_eco_unclean.odb."
+}
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-write_db $::env(RESULTS_DIR)/5_eco.odb
+log_cmd write_db $::env(RESULTS_DIR)/6_1_fill.odb
 
-eco_extract after
-eco_report "Routed layout after repair:"
+# Fresh extraction of the repaired layout, with the capacitance of the slow corner at 1.12 and
+# that of the fast corner at 0.88 times the rules' nominal value, as sign-off reads it
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_eco.spef
+foreach {corner scale} {slow 1.12 fast 0.88} {
+    set source [open $::env(RESULTS_DIR)/6_eco.spef]
+    set text [read $source]
+    close $source
+    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text]} {
+        utl::error FLW 970 "No *C_UNIT 1 PF line in 6_eco.spef."
+    }
+    set target [open $::env(RESULTS_DIR)/6_eco_$corner.spef w]
+    puts -nonewline $target $text
+    close $target
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_$corner.spef
+}
+eco_report "extracted after ECO" 6_eco_after.rpt
