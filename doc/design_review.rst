@@ -84,17 +84,17 @@ covers the case.
        slow corner.
      - minor
      - About 1,000 delay cells are budgeted for hold repair at the SRAM inputs.
-     - hold at the slow and fast corners in sign-off. Run signoff_1923 (``make signoff``,
-       layout of flow_1923): not met, 75 of 910 SRAM input pins miss hold at the fast corner
-       (worst -0.51 ns) and 46 at the slow corner (worst -0.80 ns), both at
-       ``u_core.u_bq.u_coef_ram.u_macro/A_DIN[11]``; in signoff_1239, 69 and 58
+     - hold at the slow and fast corners in sign-off. Run signoff_0406 (layout of flow_0127): not
+       met, the worst hold miss at the slow corner is at ``u_core.u_bq.u_coef_ram.u_macro/A_DIN[1]``
+       (-0.40 ns, 26 endpoints in all); in signoff_1923, 75 SRAM input pins missed at the fast
+       corner (worst -0.51 ns) and 46 at the slow one (worst -0.80 ns)
    * - R10
      - Metal5 runs horizontally and the SRAM strips block Metal1 to Metal4, so no signal can cross
        the lane stack from north to south.
      - minor
      - A 60 um corridor west of the stack carries that traffic.
-     - floorplan check (corridor kept free); routing runs flow_1058, flow_1239 and flow_1923
-       (no overflow, no router marker). The detours remain a timing problem: nets that join
+     - floorplan check (corridor kept free); routing runs flow_1058, flow_1239, flow_1923 and
+       flow_0127 (no overflow, no router marker). The detours remain a timing problem: nets that join
        cells on both sides of the stack carry 0.3 to 0.4 pF of routed wire that placement
        estimates did not see, and hold the worst setup path of flow_1239 and of signoff_1923
        (-12.58 ns, ``u_core.u_lms.host_busy`` to ``model_addr[3]``)
@@ -114,8 +114,9 @@ covers the case.
      - minor
      - A holding register that CS_N does not clear, and a toggle request synchronized into CLK.
      - ``+test=spi`` (back-to-back write frames at 20 MHz), on the RTL and, in runs
-       signoff_1239 and signoff_1923, on the final netlists of flow_1239 and flow_1923 with
-       their SRAMs started at ones and at three random fills (gatesim, 20 of 20 items passed)
+       signoff_1239, signoff_1923 and signoff_0406, on the final netlists of flow_1239, flow_1923
+       and flow_0127 with their SRAMs started at ones and at three random fills (gatesim, 20 of 20
+       items passed)
    * - R14
      - A rounded y in the transposed state update amplifies rounding noise by about 80 dB in a
        100 Hz section at 384 kHz.
@@ -251,7 +252,9 @@ The rows K1 to K3 are faults of the plan that the layout of flow_1923 showed.
      - serious
      - The level is built by script: gates at the tap, matched branches of four buffers to each
        engine's centroid, one ungated branch for each unit.
-     - tree stage of flow_0127
+     - flow_0127 judged in signoff_0406: late insertion 2.14 to 3.97 ns and skew 1.99 ns
+       (flow_1923: 2.83 to 4.91 ns, 2.31 ns), 120 balancing cells; still over the bars, and the
+       small ungated branches' far sinks see up to 0.75 ns of clock-pin slew
    * - K2
      - The model bank stands west of the corridor inside the FxLMS controller's logic, so
        controller nets join cells on both sides of it and route round it (net1711 of

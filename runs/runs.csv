@@ -11,3 +11,5 @@ signoff_1239,2026-12-25 16:50,d03106c,whole sign-off of flow_1239,-11.266,-687.6
 flow_1848,2026-12-25 18:48,57246db,global route (failed; make signoff from a clean checkout),-0.960,-45.087,0.034,2 (GRT-0116),not run,not read,"figures of the tree stage (flow estimate); two Metal3 edges in the lane 1 channel one track over; Metal3 reserve lowered in af95864; see flow_1923"
 flow_1923,2026-12-25 19:23,af95864,GDS with seal ring and fill (flow part of make signoff from a clean checkout),-10.59,-507.75,-1.54,0,0 router markers (sign-off DRC in signoff_1923),not read,"CLK latency 3.16 to 3.79 ns (flow estimate); 1,592 hold buffers, 278 balancing cells, 5 clock gates buffered; detailed route 41 min; see flow_1923"
 signoff_1923,2026-12-25 21:17,af95864,whole sign-off and own checks of flow_1923 (make signoff),-12.577,-763.2,-0.853,0,"1 rule (M2Fil.h 22.39%) and 3 stale pending rows",1015700,"SIGNOFF FAIL, 23 passed; DRC down to Metal2 window coverage; LVS, power, IR, gatesim, routing, crossings pass; see signoff_1923"
+flow_0127,2026-12-26 01:27,2659663 (place and tree); 98cb501 (routing); 461b4dd (GDS),GDS with seal ring and fill (working build from placement on),-11.79,-895.2,-0.679,0,0 router markers (sign-off DRC clean in signoff_0406),1011900,"scripted clock level below the tap (24 branches, 120 balancing cells); scan chains by clock domain with 62 lockup latches; test-mode repair; Metal2 track fill; global route 0 overflow, WNS -16.83; detailed route 56 min; see flow_0127"
+signoff_0406,2026-12-26 04:06,c3872b1,whole sign-off and own checks of flow_0127 (working checkout),-13.946,-1223,-0.366,0,0,1011900,"SIGNOFF OPEN, 26 passed; drc, mutants, lock and goals pass; open slack, clocks (631 ps clock-pin slew), electrical; see signoff_0406"
