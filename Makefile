@@ -221,3 +221,4 @@ clean:
 include $(PROJECT)/flow/pictures.mk
 include $(PROJECT)/flow/power.mk
 include $(PROJECT)/flow/views.mk
+include $(PROJECT)/flow/eco.mk

@@ -21,8 +21,10 @@ export TAPCELL_TCL   = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL       = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL  = $(FLOW_DIR)/post_pdn.tcl
 
-# Placement. Ports sit on pads, so they get no buffers, and timing-driven global
-# placement stays off because it fails with scan flops on this kit.
+# Placement. Ports sit on pads, so they get no buffers. Timing-driven global placement stays
+# off: in its first timing iteration OpenSTA stops on an assertion in RequiredCmp::requiredsSave,
+# called from the resizer's rebuffering (rsz::Rebuffer::fullyRebuffer), an open issue of OpenSTA
+# (#398) seen on this kit with SRAM macros.
 export DONT_BUFFER_PORTS = 1
 export GPL_TIMING_DRIVEN = 0
 export PLACE_DENSITY     = 0.60
