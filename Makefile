@@ -26,7 +26,8 @@ FLOORPLAN_INPUTS = $(PROJECT)/flow/config.mk $(PROJECT)/flow/parasitics.tcl $(PR
                    $(PROJECT)/flow/tapcell.tcl $(PROJECT)/flow/pdn.tcl $(PROJECT)/flow/post_pdn.tcl \
                    $(PROJECT)/flow/checks.tcl
 PLACE_INPUTS     = $(PROJECT)/flow/config.mk $(PROJECT)/flow/post_resize.tcl $(PROJECT)/flow/post_place.tcl \
-                   $(PROJECT)/flow/scan_stitch.tcl \
+                   $(PROJECT)/flow/unit_fences.tcl $(PROJECT)/flow/unit_cells.tcl \
+                   $(PROJECT)/flow/post_global_place.tcl $(PROJECT)/flow/scan_stitch.tcl \
                    $(PROJECT)/flow/checks.tcl
 CTS_INPUTS       = $(PROJECT)/flow/cts.mk $(PROJECT)/flow/clock_trunk.tcl $(PROJECT)/flow/post_cts.tcl \
                    $(PROJECT)/flow/repair_modes.tcl

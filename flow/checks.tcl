@@ -112,3 +112,17 @@ proc madanga_check_macros {} {
         utl::error FLW 909 "$errors SRAM placement errors."
     }
 }
+
+# The one SRAM whose instance name matches pattern
+proc madanga_find_sram {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        utl::error FLW 910 "Expected one SRAM matching $pattern, found [llength $found]."
+    }
+    return [lindex $found 0]
+}

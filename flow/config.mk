@@ -37,8 +37,10 @@ export CAP_MARGIN  = 20
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
 export POST_RESIZE_TCL       = $(FLOW_DIR)/post_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl
-# Four scan chains stitched by location once the cells have places
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# Global placement with a fence for each FxLMS lane (its SRAM channel) and for the controller
+# (under the model bank), released after it; then four scan chains stitched by location
+export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/unit_fences.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 
 # Routing layers, read by the floorplan check too
 export MIN_ROUTING_LAYER = Metal2

@@ -20,19 +20,6 @@ set corridor 60.0
 set north_space 240.0
 set mouth_depth 30.0
 
-proc find_sram {pattern} {
-    set found {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
-            lappend found $inst
-        }
-    }
-    if {[llength $found] != 1} {
-        utl::error FLW 910 "Expected one SRAM matching $pattern, found [llength $found]."
-    }
-    return [lindex $found 0]
-}
-
 proc sram_width {inst} {
     return [ord::dbu_to_microns [[$inst getMaster] getWidth]]
 }
@@ -72,8 +59,8 @@ proc add_blockage {x0 y0 x1 y1 soft} {
 set weight_banks {}
 set history_banks {}
 foreach lane {0 1 2} {
-    lappend weight_banks [find_sram "*u_lms*u_lane_${lane}*u_weight_ram*u_macro"]
-    lappend history_banks [find_sram "*u_lms*u_lane_${lane}*u_hist_ram*u_macro"]
+    lappend weight_banks [madanga_find_sram "*u_lms*u_lane_${lane}*u_weight_ram*u_macro"]
+    lappend history_banks [madanga_find_sram "*u_lms*u_lane_${lane}*u_hist_ram*u_macro"]
 }
 
 # Every bank is flush with the core's east edge. Lane 2 stands on the south edge,
@@ -112,13 +99,13 @@ if {$core_height - $stack_top < 150.0} {
 # Model bank west of the corridor, level with lane 0's history bank, facing down
 # onto the controller between the channels of lanes 0 and 1
 set corridor_x [expr {$stack_x - $corridor}]
-set model [find_sram "*u_lms*u_smodel_ram*u_macro"]
+set model [madanga_find_sram "*u_lms*u_smodel_ram*u_macro"]
 set model_x [snap_down [expr {$corridor_x - [sram_width $model]}] $site_width]
 place_sram $model $model_x $history_y(0) R0
 
 # Coefficient bank in the west half, facing down onto the biquad engine, with room
 # above it for the SPI slave and the registers
-set coefficients [find_sram "*u_bq*u_coef_ram*u_macro"]
+set coefficients [madanga_find_sram "*u_bq*u_coef_ram*u_macro"]
 set coefficient_x [snap_down [expr {($corridor_x - [sram_width $coefficients]) / 2.0}] $site_width]
 set coefficient_y [snap_down [expr {$core_height - $north_space - [sram_height $coefficients]}] $row_height]
 place_sram $coefficients $coefficient_x $coefficient_y R0

@@ -123,6 +123,95 @@ proc by_distance {x0 y0 a b} {
 utl::info FLW 946 "[split_clock_fanout 8] buffers added to split clock nets over a fanout of 8"
 estimate_parasitics -placement
 
+# SRAMs block Metal1 to Metal4, and Metal4 is the only vertical signal layer, so a clock wire
+# from a leaf buffer to a sink on the far side of an SRAM, north or south of it, routes round
+# the bank. The tree builder clusters sinks by distance and does not see this: in run
+# flow_0127 the 22 clock pins over 150 ps at the typical corner all hung on leaves whose sinks
+# lay on both sides of the model bank. Sinks that no vertical path from their driver can reach
+# without crossing an SRAM move to a new sg13g2_buf_16 at their centroid, one for those to the
+# north and one for those to the south.
+proc macro_boxes {} {
+    set boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return $boxes
+}
+
+# True when every vertical leg between x0 and x1 from y0 to y1 crosses an SRAM
+proc vertical_blocked {boxes x0 y0 x1 y1} {
+    set x_lo [expr {min($x0, $x1)}]
+    set x_hi [expr {max($x0, $x1)}]
+    set y_lo [expr {min($y0, $y1)}]
+    set y_hi [expr {max($y0, $y1)}]
+    set spans {}
+    foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$y_lo < $by0 && $y_hi > $by1} {
+            lappend spans [list $bx0 $bx1]
+        }
+    }
+    set reach $x_lo
+    foreach span [lsort -integer -index 0 $spans] {
+        lassign $span bx0 bx1
+        if {$bx0 > $reach} {
+            break
+        }
+        set reach [expr {max($reach, $bx1)}]
+    }
+    return [expr {[llength $spans] > 0 && $reach > $x_hi}]
+}
+
+proc split_macro_leaves {} {
+    set block [ord::get_db_block]
+    set boxes [macro_boxes]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set output [$inst findITerm X]
+        set net [$output getNet]
+        # The trunk, tap and branches carry a non-default rule and are placed by script
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
+            continue
+        }
+        lassign [$output getAvgXY] found x0 y0
+        set sides [dict create]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            if {[vertical_blocked $boxes $x0 $y0 $x $y]} {
+                dict lappend sides [expr {$y > $y0 ? "north" : "south"}] \
+                    [list $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            }
+        }
+        dict for {side loads} $sides {
+            set sum_x 0
+            set sum_y 0
+            foreach load $loads {
+                set sum_x [expr {$sum_x + [lindex $load 0]}]
+                set sum_y [expr {$sum_y + [lindex $load 1]}]
+            }
+            insert_buffer -buffer_cell sg13g2_buf_16 -net [$net getName] \
+                -load_pins [lmap load $loads {lindex $load 2}] \
+                -location [list [ord::dbu_to_microns [expr {$sum_x / [llength $loads]}]] \
+                               [ord::dbu_to_microns [expr {$sum_y / [llength $loads]}]]] \
+                -buffer_name "clkbuf_macro_split_$count" -net_name "clknet_macro_split_$count"
+            incr count
+        }
+    }
+    return $count
+}
+
+utl::info FLW 952 "[split_macro_leaves] clock buffers added for sinks beyond an SRAM from their driver"
+estimate_parasitics -placement
+
 # Leaves whose far sinks see over 120 ps of slew at the slow corner on these estimates hand
 # those sinks to a second sg13g2_buf_16 among them, which leaves room for the longer routed
 # wires under the 150 ps that every clock pin must meet at the slow corner
