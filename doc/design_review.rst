@@ -84,20 +84,23 @@ covers the case.
        slow corner.
      - minor
      - About 1,000 delay cells are budgeted for hold repair at the SRAM inputs.
-     - hold at the slow and fast corners in sign-off. Run signoff_0406 (layout of flow_0127): not
-       met, the worst hold miss at the slow corner is at ``u_core.u_bq.u_coef_ram.u_macro/A_DIN[1]``
-       (-0.40 ns, 26 endpoints in all); in signoff_1923, 75 SRAM input pins missed at the fast
-       corner (worst -0.51 ns) and 46 at the slow one (worst -0.80 ns)
+     - hold at the slow and fast corners in sign-off. Run signoff_0737 (layout of flow_0737):
+       every functional SRAM input meets hold; misses remain at BIST address inputs only (worst
+       -0.113 ns at ``u_core.u_lms.u_lane_1.u_weight_ram.u_macro/B_BIST_ADDR[4]``, 4 endpoints at
+       the slow corner and 8 at the fast one). In signoff_0406 the worst miss was -0.40 ns at the
+       coefficient bank's ``A_DIN[1]`` (26 endpoints), in signoff_1923 75 SRAM inputs missed at
+       the fast corner
    * - R10
      - Metal5 runs horizontally and the SRAM strips block Metal1 to Metal4, so no signal can cross
        the lane stack from north to south.
      - minor
-     - A 60 um corridor west of the stack carries that traffic.
-     - floorplan check (corridor kept free); routing runs flow_1058, flow_1239, flow_1923 and
-       flow_0127 (no overflow, no router marker). The detours remain a timing problem: nets that join
-       cells on both sides of the stack carry 0.3 to 0.4 pF of routed wire that placement
-       estimates did not see, and hold the worst setup path of flow_1239 and of signoff_1923
-       (-12.58 ns, ``u_core.u_lms.host_busy`` to ``model_addr[3]``)
+     - A 60 um corridor west of the stack carries that traffic, and placement fences keep each
+       lane's logic inside its own channel.
+     - floorplan check (corridor kept free); routing runs flow_1058 to flow_0737 (no overflow, no
+       router marker). Until flow_0127 nets that joined cells on both sides of a bank carried up
+       to 0.4 pF of routed wire that placement estimates did not see (worst setup -13.95 ns in
+       signoff_0406); with the fences the worst setup path in signoff_0737 is an SRAM read
+       (-0.037 ns)
    * - R11
      - LANES of 2 or 4 changes the SRAM count and does not fit this floorplan.
      - minor
@@ -114,9 +117,9 @@ covers the case.
      - minor
      - A holding register that CS_N does not clear, and a toggle request synchronized into CLK.
      - ``+test=spi`` (back-to-back write frames at 20 MHz), on the RTL and, in runs
-       signoff_1239, signoff_1923 and signoff_0406, on the final netlists of flow_1239, flow_1923
-       and flow_0127 with their SRAMs started at ones and at three random fills (gatesim, 20 of 20
-       items passed)
+       signoff_1239, signoff_1923, signoff_0406 and signoff_0737, on the final netlists of
+       flow_1239, flow_1923, flow_0127 and flow_0737 with their SRAMs started at ones and at three
+       random fills (gatesim, 20 of 20 items passed)
    * - R14
      - A rounded y in the transposed state update amplifies rounding noise by about 80 dB in a
        100 Hz section at 384 kHz.
@@ -219,9 +222,10 @@ The rows K1 to K3 are faults of the plan that the layout of flow_1923 showed.
      - serious
      - Repair on routed or global-route parasitics first, and add register stages only where a
        path still fails after it.
-     - trial grtrepair_probe3 (tree of flow_1923): at global route setup -16.12 ns before and
-       -0.69 ns after repair_design and setup repair; not yet in the flow, because its hold
-       repair did not end (flow/route.mk)
+     - flow_0737 and signoff_0737 (commit 284b58c): with the placement fences of K2 the repair
+       on global-route parasitics runs in the flow in 14 minutes, and sign-off reads setup
+       -0.037 ns on 2 endpoints (an SRAM read into its output register); no register stage was
+       needed
    * - C3
      - The clock check compared the latest arrival with 3.5 ns, and the budget had no line for
        the branch from a gate to its engine.
@@ -251,18 +255,24 @@ The rows K1 to K3 are faults of the plan that the layout of flow_1923 showed.
        slew at lane 1's gate) and balanced the result with 278 delay cells.
      - serious
      - The level is built by script: gates at the tap, matched branches of four buffers to each
-       engine's centroid, one ungated branch for each unit.
-     - flow_0127 judged in signoff_0406: late insertion 2.14 to 3.97 ns and skew 1.99 ns
-       (flow_1923: 2.83 to 4.91 ns, 2.31 ns), 120 balancing cells; still over the bars, and the
-       small ungated branches' far sinks see up to 0.75 ns of clock-pin slew
+       engine's centroid, one ungated branch for each unit. Leaves whose sinks lie beyond an
+       SRAM get a buffer of their own on that side.
+     - signoff_0737: every clock-pin slew within sign-off's limits (flow_0127: 631 ps at 22
+       pins); late insertion @@LATE@@ ns and skew @@SKEW@@ ns in the own clock check, where the
+       BIST clock pins of two SRAMs, left on an earlier net by the balancing, are the earliest
+       sinks
    * - K2
      - The model bank stands west of the corridor inside the FxLMS controller's logic, so
        controller nets join cells on both sides of it and route round it (net1711 of
-       flow_1923: 1,935 um routed for a 277 um spanning tree, on the worst path).
+       flow_1923: 1,935 um routed for a 277 um spanning tree, on the worst path). The lanes
+       spread over two channels each in the same way.
      - serious
-     - Open. The bank would have to move to the core's edge, or the controller's logic be kept
-       to one side of it by a placement region.
-     - ``scripts/path_report.tcl`` on flow_1923 (runs/paths_1923.txt)
+     - Fences during global placement (``flow/unit_fences.tcl``): each lane in its own channel,
+       the controller under the model bank, facing its pins; a cell belongs to the unit whose
+       registers and SRAMs read it.
+     - flow_0633 and flow_0737: setup at global route -2.27 ns before repair (flow_0127:
+       -16.83 ns), routed wire 11% shorter (3,643,701 um against 4,085,167), sign-off setup
+       -0.037 ns in signoff_0737
    * - K3
      - The idle list assumed that only the CICs, the SPI and the TAP run, but 264 control
        registers of the engines hang straight from the clock and take 1.53 mW in idle.

@@ -13,3 +13,8 @@ flow_1923,2026-12-25 19:23,af95864,GDS with seal ring and fill (flow part of mak
 signoff_1923,2026-12-25 21:17,af95864,whole sign-off and own checks of flow_1923 (make signoff),-12.577,-763.2,-0.853,0,"1 rule (M2Fil.h 22.39%) and 3 stale pending rows",1015700,"SIGNOFF FAIL, 23 passed; DRC down to Metal2 window coverage; LVS, power, IR, gatesim, routing, crossings pass; see signoff_1923"
 flow_0127,2026-12-26 01:27,2659663 (place and tree); 98cb501 (routing); 461b4dd (GDS),GDS with seal ring and fill (working build from placement on),-11.79,-895.2,-0.679,0,0 router markers (sign-off DRC clean in signoff_0406),1011900,"scripted clock level below the tap (24 branches, 120 balancing cells); scan chains by clock domain with 62 lockup latches; test-mode repair; Metal2 track fill; global route 0 overflow, WNS -16.83; detailed route 56 min; see flow_0127"
 signoff_0406,2026-12-26 04:06,c3872b1,whole sign-off and own checks of flow_0127 (working checkout),-13.946,-1223,-0.366,0,0,1011900,"SIGNOFF OPEN, 26 passed; drc, mutants, lock and goals pass; open slack, clocks (631 ps clock-pin slew), electrical; see signoff_0406"
+flow_0633,2026-12-26 06:33,23cc093,GDS with seal ring and fill (working build from the floorplan on),-0.537,-1.50,-0.103,0,0 router markers (no sign-off DRC),not read,"first layout with the placement fences and the clock leaves split at the SRAMs, no repair at global route; global route -2.27 ns (flow_0127: -16.83); detailed route 66 min, wire 3,620,970 um; see flow_0633"
+timing_0838,2026-12-26 08:38,23cc093,"sign-off timing of flow_0633 (--only parasitics, slack, clocks, electrical)",-0.798,-7.92,-0.067,0,not run,not read,"clocks pass but for a stale pending row; setup on a scan link through a lockup latch, hold at the coefficient bank's data inputs; see flow_0633"
+flow_0737,2026-12-26 07:37,284b58c,GDS with seal ring and fill (flow part of make signoff from a clean checkout),0.016,0,-0.155,0,0 router markers (sign-off DRC clean in signoff_0737),1020020,"fences, SRAM leaf split and repair at global route (setup -2.27 to -0.41 ns there, 14 min); detailed route 61 min, wire 3,643,701 um; see flow_0737"
+signoff_0737,2026-12-26 10:06,284b58c,whole sign-off and own checks of flow_0737 (make signoff from a clean checkout),-0.037,-0.067,-0.081,0,0,1020020,"SIGNOFF FAIL, 25 passed; clocks and electrical fail only on their stale pending rows; open slack (2 setup endpoints at an SRAM read, hold at SRAM BIST address inputs); DRC and LVS clean; see flow_0737"
+eco_1015,2026-12-26 10:15,284b58c,ECO on flow_0737 (make eco; GDS not written),-0.037,not read,-0.096,0,0 router markers,not read,"hold repair on sign-off's parasitics reached 0 misses before the ECO route, but -0.141 ns (slow) and -0.096 ns (fast) after it; setup unchanged; GDS stage stopped; see flow_0737"
