@@ -258,9 +258,9 @@ The rows K1 to K3 are faults of the plan that the layout of flow_1923 showed.
        engine's centroid, one ungated branch for each unit. Leaves whose sinks lie beyond an
        SRAM get a buffer of their own on that side.
      - signoff_0737: every clock-pin slew within sign-off's limits (flow_0127: 631 ps at 22
-       pins); late insertion @@LATE@@ ns and skew @@SKEW@@ ns in the own clock check, where the
-       BIST clock pins of two SRAMs, left on an earlier net by the balancing, are the earliest
-       sinks
+       pins); late insertion 3.104 ns (met) and skew 1.218 ns (over 0.6 ns) in the own clock check,
+       where the BIST clock pins of two SRAMs, left on an earlier net by the balancing, are the
+       earliest sinks
    * - K2
      - The model bank stands west of the corridor inside the FxLMS controller's logic, so
        controller nets join cells on both sides of it and route round it (net1711 of

@@ -83,7 +83,9 @@ bank, which the repair at global route left 0.1 ns short once extracted.
      - 0 violations
    * - utilization.tcl
      - 54.97% (52% at the start)
-@@POWEROWN@@
+   * - power_ratio.py
+     - idle 20.81% of full load (7.949 of 38.190 mW of standard cells, typical corner), fails
+       15%; fixed filters 31.60% (estimate), passes
 
 ECO trial (eco_1015)
 --------------------

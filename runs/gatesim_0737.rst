@@ -93,7 +93,14 @@ Memory BIST
    * - zero delay, one stuck cell in memory 3 (lane 0's history bank)
      - 00001000
      - 00001000
-@@MBISTSDF@@
+   * - slow corner (Icarus, SDF)
+     - 00000000
+     - 00000000 (650 s with the annotation)
+   * - fast corner (Icarus, SDF)
+     - 00000000
+     - 00000000 (607 s with the annotation)
+
+The stuck-cell run was not repeated with delays.
 
 .. code-block:: text
 
@@ -103,4 +110,5 @@ Memory BIST
    scripts/scan_capture.sh -c fast -d $R/6_final.odb -p $P/fast_1p32V_m40C.spef -n 2 $R/6_final.v
    scripts/mbist_gate.sh $R/6_final.v
    scripts/mbist_gate.sh -s 3 $R/6_final.v
-@@MBISTCMD@@
+   scripts/mbist_gate.sh -c slow -d $R/6_final.odb -p $P/slow_1p08V_125C.spef $R/6_final.v
+   scripts/mbist_gate.sh -c fast -d $R/6_final.odb -p $P/fast_1p32V_m40C.spef $R/6_final.v
