@@ -380,8 +380,32 @@ The survivors of signoff_1923 and what became of them:
 
 ``cd tests && sby -f mute_term.sby --prefix ../build/mute_term proof`` runs the proof in
 about one second.
+A probe bench outside the repository wrote lane 1 weights with bit 22 set through the host's
+memory access and read them back with the engines stopped and running, and began SPI accesses 0
+to 5 CLK cycles after each of six ``rst_n`` releases; none of mutants 12, 18 and 20 changed a
+pin. Release 1.0 therefore stays at 25 of 30 by the design's own bench, one short of the
+release bar.
 The control-logic survivor, 99 (``run`` stuck at 0 in the biquad engine's ``stop``), was not
 looked at.
+
+Gate-level scan and memory BIST
+-------------------------------
+
+``scripts/scan_capture.sh`` and ``scripts/mbist_gate.sh`` run the test access of the final
+netlist through its pins (benches ``tb/scan_capture_tb.sv`` and ``tb/mbist_gate_tb.sv``).
+Scan loads, captures and unloads 32 random patterns through all four chains and compares every
+bit with a zero-delay reference that writes each pattern straight into the flops, so a cut
+link or a flipped capture bit fails it. MBIST runs the instruction through the TAP and compares
+DONE and the eight FAIL bits; with ``-s N`` the bench gives memory N a stuck cell, and exactly
+that FAIL bit must then be set.
+Without delays both run in Verilator, and with the layout's delays (SDF written from the final
+database and the extracted SPEF, one corner per run) in Icarus Verilog, which takes about 25
+minutes for two scan patterns.
+
+On the netlist of release 1.0 (run gatesim_0737, runs/gatesim_0737.rst) all 32 patterns
+(242,080 bits) pass without delays, two patterns pass with the slow and with the fast delays,
+and MBIST passes without delays and at both corners with delays, the stuck cell naming only its
+memory. Only two of the 32 patterns were simulated with delays.
 
 Four-state simulation
 ---------------------
