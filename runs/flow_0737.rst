@@ -26,6 +26,20 @@ Flow
    6_report      finish__timing__setup__ws 0.016   finish__timing__setup__tns 0
                  finish__timing__hold__ws -0.155   finish__timing__hold__tns -0.60
 
+The first global route's congestion report (the repair's incremental routes also ended without
+overflow):
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          579944        156234           26.94%             0 /  0 /  0
+   Metal3          896042        212586           23.73%             0 /  0 /  0
+   Metal4          702089         59705            8.50%             0 /  0 /  0
+   Metal5          891796         66635            7.47%             0 /  0 /  0
+   Total          3069871        495160           16.13%             0 /  0 /  0
+
+No region was read apart: with no edge over capacity there was no congestion map to read.
+
 Stage times: placement 19 min, tree 6 min, global route 14 min, detailed route 61 min, GDS
 about 50 min. Standard-cell area 1,020,020 um2.
 
@@ -52,6 +66,8 @@ Sign-off (signoff_0737)
            fail hold/func/slow_1p08V_125C: -0.11254 ns, u_core.u_mbist.bist_addr[4]
                 to u_core.u_lms.u_lane_1.u_weight_ram.u_macro/B_BIST_ADDR[4]; 4 of 16202 endpoints miss
            fail hold/func/fast_1p32V_m40C: -0.080721 ns, same path; 8 of 16202 endpoints miss
+           shift: setup met, hold the same path and figures; bist: the same setup path and
+           figure, hold at the same input (3 endpoints); recovery and removal met in every mode
    PASS  drc, lvs (27 of 27), routing, antenna, power (41.069 mW), ir, gatesim (20 of 20), equiv,
          rtl, crossings, mutants, coverage, sdc, constrained, exceptions, corners, parasitics, ...
 
