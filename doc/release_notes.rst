@@ -132,4 +132,8 @@ Known limitations
   estimates.
 * Only two scan patterns were simulated with the layout's delays at each corner.
 * The release run ``signoff run signoff/madanga.toml --release`` in the working checkout beside
-  the lock: started at 11:06 on the content of this commit; its verdict is added here when it ends. At a release every open item fails, so it cannot pass while the misses above stand.
+  the lock: run release_1106 (11:06 to 11:46, 8 threads, on the
+  layout of flow_0737 and the content of the release commit) ends in ``SIGNOFF FAIL madanga (not
+  signed off): 28 passed; failed: mutants, slack``. Slack fails on the open setup and hold misses
+  above, and mutants on 25 of 30 by the design's own bench. Lock, clocks, electrical, DRC, LVS,
+  gatesim, power, IR and the record check (figures within 2% of runs/signoff.csv) pass.

@@ -18,3 +18,4 @@ timing_0838,2026-12-26 08:38,23cc093,"sign-off timing of flow_0633 (--only paras
 flow_0737,2026-12-26 07:37,284b58c,GDS with seal ring and fill (flow part of make signoff from a clean checkout),0.016,0,-0.155,0,0 router markers (sign-off DRC clean in signoff_0737),1020020,"fences, SRAM leaf split and repair at global route (setup -2.27 to -0.41 ns there, 14 min); detailed route 61 min, wire 3,643,701 um; see flow_0737"
 signoff_0737,2026-12-26 10:06,284b58c,whole sign-off and own checks of flow_0737 (make signoff from a clean checkout),-0.037,-0.067,-0.081,0,0,1020020,"SIGNOFF FAIL, 25 passed; clocks and electrical fail only on their stale pending rows; open slack (2 setup endpoints at an SRAM read, hold at SRAM BIST address inputs); DRC and LVS clean; see flow_0737"
 eco_1015,2026-12-26 10:15,284b58c,ECO on flow_0737 (make eco; GDS not written),-0.037,not read,-0.096,0,0 router markers,not read,"hold repair on sign-off's parasitics reached 0 misses before the ECO route, but -0.141 ns (slow) and -0.096 ns (fast) after it; setup unchanged; GDS stage stopped; see flow_0737"
+release_1106,2026-12-26 11:06,265b218 (layout of flow_0737),"signoff run --release in the working checkout beside the lock, on flow_0737",-0.037,-0.067,-0.081,0,0,1020020,"SIGNOFF FAIL, 28 passed; failed: slack (the open misses) and mutants (25 of 30 by the design's own bench, which binds at a release); lock and record pass; see doc/release_notes.rst"

@@ -12,7 +12,9 @@ Release 1.0 is this commit.
 Its layout is run flow_0737, made by `make signoff` from a clean checkout of commit 284b58c with an empty build folder; the commits since then change records, documents and `signoff/pending` only, so every flow stage hashes as it did there.
 That run ends in `SIGNOFF FAIL` with 25 checks passed (run signoff_0737), and the design is not signed off.
 Slack is open, and clocks and electrical fail only on their pending rows, which named misses that the run no longer has and came out in the commit after it.
+The release run in the working checkout beside the lock (`signoff run signoff/madanga.toml --release`, run release_1106) ends in `SIGNOFF FAIL` with 28 checks passed; it fails on slack and on mutants, since at a release every open item fails and only the design's own bench counts.
 What blocks sign-off, each with its figure, is listed below and in `signoff/pending`, and the release notes (doc/release_notes.rst) give the runs behind every figure.
+`bash .ci/run` passes on a fresh clone of the release content (ci: 8 passed).
 
 * Timing at 138.24 MHz misses by 0.037 ns of setup on 2 endpoints (an SRAM read into its output register in lane 0, whose clock the tree stage delays 0.8 ns past the register's) and by 0.113 ns of hold on 4 to 8 SRAM BIST address inputs.
 * The own clock check: skew 1.218 ns against 0.6 ns, where the BIST clock pins of two SRAMs arrive earliest.
