@@ -317,6 +317,32 @@ proc branch_mean {branch latency} {
     return [expr {$count ? $sum / $count : -1.0}]
 }
 
+# The tree builder may put an SRAM's BIST clock pin on another leaf than its functional clock
+# pin, and the balancing below then delays the functional pin alone. In flow_0737 the BIST clock
+# pins of the coefficient and model banks arrived at 1.79 ns against 2.5 to 3.1 ns for the
+# registers, which made the 1.22 ns of skew. Both pins carry the same gated clock, so the BIST
+# pin moves to its functional pin's net.
+set moved 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach port {A B} {
+        set clock_pin [$inst findITerm ${port}_CLK]
+        set bist_pin [$inst findITerm ${port}_BIST_CLK]
+        if {$clock_pin eq "NULL" || $bist_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+            continue
+        }
+        if {[$bist_pin getNet] ne [$clock_pin getNet]} {
+            $bist_pin disconnect
+            $bist_pin connect [$clock_pin getNet]
+            incr moved
+        }
+    }
+}
+utl::info FLW 953 "$moved SRAM BIST clock pins moved to the net of their functional clock pin"
+estimate_parasitics -placement
+
 # Each branch below the tap starts with its first buffer, right after the engine gate
 set block [ord::get_db_block]
 set branches {}

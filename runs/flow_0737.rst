@@ -152,3 +152,10 @@ the placed design of flow_0633, placement parasitics, activity of signoff_0406 m
 The ungated local trees alone hold 88 buffers for about 325 sinks, and their branches 64 more.
 The smaller tree was not taken, since it misses the 15% bar anyway and would make the insertion
 delay fail again.
+
+After the run, the tree stage of the next commit was tried on flow_0737's placed design with
+each SRAM's BIST clock pin moved to its functional clock pin's net before the balancing
+(5 pins moved, 94 delay cells instead of 93). The own clock check on the global-route database,
+with estimated wires at the slow corner, read a skew of 0.743 ns against 1.119 ns for the tree
+of flow_0737 (late insertion 3.089 against 3.074 ns).
+

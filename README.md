@@ -8,7 +8,7 @@ A host sets it up over SPI, and a JTAG TAP controls scan and memory BIST.
 
 ## Release 1.0
 
-Release 1.0 is this commit.
+Release 1.0 is commit a34a67b.
 Its layout is run flow_0737, made by `make signoff` from a clean checkout of commit 284b58c with an empty build folder; the commits since then change records, documents and `signoff/pending` only, so every flow stage hashes as it did there.
 That run ends in `SIGNOFF FAIL` with 25 checks passed (run signoff_0737), and the design is not signed off.
 Slack is open, and clocks and electrical fail only on their pending rows, which named misses that the run no longer has and came out in the commit after it.
@@ -62,6 +62,10 @@ Changed since flow_0127 (setup -13.95 ns), each with its reason in its commit:
 * Placement fences (`flow/unit_fences.tcl`): during global placement each FxLMS lane stays in its own SRAM channel and the controller under the model bank, whose pins face it. Before, the placer had split the controller across the model bank and the lanes across two channels each, and their nets routed round the banks. Setup at global route went from -16.83 to -2.27 ns and the routed wire fell by 11%.
 * Repair on global-route parasitics in the flow, which the routing detours had kept from finishing: -2.27 to -0.41 ns at global route in 14 minutes.
 * Clock leaves whose sinks lie beyond an SRAM from their driver get a buffer on that side; every clock pin now meets 150 ps.
+
+Changed after release 1.0, not yet through a full run:
+
+* Before the balancing, each SRAM's BIST clock pin moves to the net of its functional clock pin (`flow/post_cts.tcl`), so that both get the same delay cells. On the placed design of flow_0737, judged after global route on estimated wires, the own clock check's skew fell from 1.12 to 0.74 ns, still over 0.6 ns.
 
 What is open, each in `signoff/pending` where sign-off or an own check reads it:
 
