@@ -368,6 +368,101 @@ foreach inst [$block getInsts] {
     }
 }
 
+# An SRAM launches its read data about 5.6 ns after its clock at the slow corner, so its clock
+# must not arrive after the registers that capture that data. Balanced to the latest branch mean,
+# with its buffer added after the balancing, the lane 0 weight bank was clocked at 3.30 ns against
+# about 2.5 ns at its read register, and that path missed setup by 0.037 ns (signoff_0737). An SRAM's
+# clock pins are therefore balanced to the mean latency of its read registers where that is
+# earlier than the latest mean, and its buffer counts in the balancing. An earlier SRAM clock also
+# gives its inputs more hold margin; their setup has about 5 ns to spare.
+proc sram_read_registers {inst} {
+    set block [ord::get_db_block]
+    set outputs [get_pins -quiet "[$inst getName]/*_DOUT*"]
+    set names {}
+    if {[llength $outputs] == 0} {
+        return $names
+    }
+    foreach pin [get_fanout -from $outputs -endpoints_only -flat] {
+        set name [regsub {/[^/]+$} [string map {\\ {}} [get_full_name $pin]] {}]
+        # The timer prints bus brackets plain, and the database keeps them escaped
+        set sink [$block findInst $name]
+        if {$sink eq "NULL"} {
+            set sink [$block findInst [string map {[ \\[ ] \\]} $name]]
+        }
+        if {$sink ne "NULL" && ![[$sink getMaster] isBlock]} {
+            lappend names $name
+        }
+    }
+    return [lsort -unique $names]
+}
+
+proc branch_target {branch latest latency readers} {
+    lassign $branch inst pin_names
+    if {![[$inst getMaster] isBlock] || ![dict exists $readers [$inst getName]]} {
+        return $latest
+    }
+    set sum 0.0
+    set count 0
+    foreach name [dict get $readers [$inst getName]] {
+        if {[dict exists $latency $name]} {
+            set sum [expr {$sum + [dict get $latency $name]}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        return $latest
+    }
+    return [expr {min($latest, $sum / $count)}]
+}
+
+# One step of delay at an SRAM's clock pins. The first step puts a sg13g2_buf_8 beside the pins,
+# since a delay cell's weak output gave them 0.28 to 0.31 ns of slew at global route (trial on this
+# netlist), and a delay cell ahead of it where the gap is larger than the buffer alone closes;
+# later steps add delay cells at the buffer's input.
+set ::sram_buffers 0
+proc sram_delay_step {inst pin_names gap delay_count} {
+    set iterm [$inst findITerm [lindex $pin_names 0]]
+    set net [$iterm getNet]
+    lassign [$iterm getAvgXY] found x y
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    set loads [lmap pin $pin_names {string cat [$inst getName] / $pin}]
+    set buffer ""
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [string match clock_sram_* [[$other getInst] getName]]} {
+            set buffer [[$other getInst] getName]
+        }
+    }
+    if {$buffer ne ""} {
+        set input [[[ord::get_db_block] findInst $buffer] findITerm A]
+        insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [[$input getNet] getName] \
+            -load_pins [list $buffer/A] -location $location \
+            -buffer_name "clock_balance_$delay_count" -net_name "clock_balance_net_$delay_count"
+        return 1
+    }
+    set added 0
+    if {$gap > 0.3} {
+        insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [$net getName] -load_pins $loads \
+            -location $location \
+            -buffer_name "clock_balance_$delay_count" -net_name "clock_balance_net_$delay_count"
+        set added 1
+        set net [[$inst findITerm [lindex $pin_names 0]] getNet]
+    }
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins $loads \
+        -location $location \
+        -buffer_name "clock_sram_$::sram_buffers" -net_name "clock_sram_net_$::sram_buffers"
+    incr ::sram_buffers
+    return $added
+}
+
+set readers [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set names [sram_read_registers $inst]
+        dict set readers [$inst getName] $names
+        utl::info FLW 954 "[$inst getName]: [llength $names] read registers"
+    }
+}
+
 set latency [sink_latencies]
 set means {}
 foreach branch $branches {
@@ -382,10 +477,16 @@ set delay_count 0
 for {set round 0} {$round < 10} {incr round} {
     set inserted 0
     foreach branch $branches mean $means {
-        if {$mean < 0 || $latest - $mean <= $tolerance} {
+        set target [branch_target $branch $latest $latency $readers]
+        if {$mean < 0 || $target - $mean <= $tolerance} {
             continue
         }
         lassign $branch inst pin_names
+        if {[[$inst getMaster] isBlock]} {
+            incr delay_count [sram_delay_step $inst $pin_names [expr {$target - $mean}] $delay_count]
+            incr inserted
+            continue
+        }
         set pin_name [lindex $pin_names 0]
         set net [[$inst findITerm $pin_name] getNet]
         lassign [[$inst findITerm $pin_name] getAvgXY] found x y
@@ -432,36 +533,13 @@ utl::info FLW 945 [format "SPI registers on CLK in scan shift: mean latency %.3f
 set_case_analysis 0 [register_output u_core.u_tap.test_mode*]
 
 foreach branch $branches mean $means {
-    utl::info FLW 941 [format "%-45s mean latency %.3f ns" "[[lindex $branch 0] getName]/[lindex $branch 1]" $mean]
+    utl::info FLW 941 [format "%-45s mean latency %.3f ns, target %.3f ns" \
+        "[[lindex $branch 0] getName]/[lindex $branch 1]" $mean \
+        [branch_target $branch $latest $latency $readers]]
 }
 utl::info FLW 942 "$delay_count delay cells balance the branches below the tap"
 
-# A delay cell's weak output gave SRAM clock pins 0.28 to 0.31 ns of slew at global route
-# (trial on this netlist), so a buffer stands between the last delay cell and the pins.
-set sram_buffers 0
-foreach branch $branches {
-    lassign $branch inst pin_names
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    set iterm [$inst findITerm [lindex $pin_names 0]]
-    set delayed 0
-    foreach other [[$iterm getNet] getITerms] {
-        if {[$other isOutputSignal] && [string match sg13g2_dlygate* [[[$other getInst] getMaster] getName]]} {
-            set delayed 1
-        }
-    }
-    if {!$delayed} {
-        continue
-    }
-    lassign [$iterm getAvgXY] found x y
-    insert_buffer -buffer_cell sg13g2_buf_8 -net [[$iterm getNet] getName] \
-        -load_pins [lmap pin $pin_names {string cat [$inst getName] / $pin}] \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name "clock_sram_$sram_buffers" -net_name "clock_sram_net_$sram_buffers"
-    incr sram_buffers
-}
-utl::info FLW 949 "$sram_buffers SRAM clock inputs get a buffer after their delay cells"
+utl::info FLW 949 "$::sram_buffers SRAM clock inputs get a buffer beside their pins"
 estimate_parasitics -placement
 
 # CLK latency over the sinks of every branch. The stock reports stop inside a hook (can't

@@ -22,3 +22,25 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
 source $::env(DESIGN_DIR)/sram_antennas.tcl
+
+# Hold margin at the SRAMs for the repair on global-route parasitics
+# An SRAM input's hold time is large (0.83 ns at the slow corner for a BIST address) and moves
+# with the slews at its data and clock pins, which the global-route estimate misses: in flow_0737
+# the repair there left every endpoint at 0.1 ns or more, and sign-off read -0.113 ns at
+# u_core.u_lms.u_lane_1.u_weight_ram.u_macro/B_BIST_ADDR[4]. Captures at an SRAM clock pin
+# therefore get 0.2 ns more hold uncertainty than the constraints' 0.05 ns during this stage's
+# repair, and flow/post_global_route.tcl takes it off again before the stage writes its
+# constraints.
+set ::sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [string match *CLK [[$iterm getMTerm] getName]]} {
+            lappend ::sram_clock_pins "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+set_clock_uncertainty -hold 0.25 [get_pins $::sram_clock_pins]
+utl::info FLW 955 "[llength $::sram_clock_pins] SRAM clock pins get 0.25 ns of hold uncertainty for the repair"

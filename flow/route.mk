@@ -1,7 +1,8 @@
 # Routing and finish settings
 
 # Signals stay on Metal2 to Metal5 (config.mk), TopMetal1 and TopMetal2 carry power
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 # The first global route may end with overflow and still write its congestion report, but the
 # stage's last incremental route stops on any overflow (GRT-0116), so the reserves in
 # pre_global_route.tcl must leave none (they left 82 and 92 edges at 0.45 and 0.3).
