@@ -21,7 +21,7 @@ foreach iterm [$root_net getITerms] {
 # as sequential, so they are tested first. Inverters end the walk, because the stage clones
 # them after this hook and their output nets then no longer exist.
 proc is_clock_cell {master} {
-    return [regexp {^sg13g2_(slgcp|lgcp|mux2|buf_|dlygate)} [$master getName]]
+    return [regexp {^sg13g2_(slgcp|lgcp|mux2|buf)_} [$master getName]]
 }
 
 proc clock_cell_output {inst} {

@@ -288,31 +288,6 @@ proc sink_latencies {} {
     return $latency
 }
 
-# Sinks of a group: registers and SRAMs below a net, through buffers, delay cells and muxes, but
-# not through a clock gate, whose sinks form a group of their own. Gates met on the way are
-# collected in ::inner_gates.
-proc group_sinks {net} {
-    set sinks {}
-    if {$net eq "NULL"} {
-        return $sinks
-    }
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[regexp {^sg13g2_(slgcp|lgcp)_} [$master getName]]} {
-            dict set ::inner_gates [$inst getName] 1
-        } elseif {[regexp {^sg13g2_(mux2|buf|dlygate)} [$master getName]]} {
-            lappend sinks {*}[group_sinks [clock_cell_output $inst]]
-        } elseif {[$master isBlock] || [$master isSequential]} {
-            lappend sinks $inst
-        }
-    }
-    return $sinks
-}
-
 proc branch_mean {branch latency} {
     lassign $branch inst pin_names
     if {[[$inst getMaster] isBlock]} {
@@ -329,7 +304,7 @@ proc branch_mean {branch latency} {
         }
         return [expr {$count ? $sum / $count : -1.0}]
     }
-    set sinks [group_sinks [clock_cell_output $inst]]
+    lassign [collect_clock_nets [clock_cell_output $inst]] nets sinks
     set sum 0.0
     set count 0
     foreach inst $sinks {
@@ -393,35 +368,6 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Gates inside the units
-# The biquad's section-state gates and the CIC stages' gates each start a tree of their own below
-# their engine's branch, and those trees differ in depth: on the tree of commit 334998a at global
-# route (placement estimates) the biquad's first-state trees came 0.2 ns before its second-state
-# trees, and one CIC comb tree 0.3 ns after the rest, which with the branches' 0.15 ns tolerance
-# made a nominal spread of 0.5 ns and 0.72 ns of skew. Each such gate's sinks form a group of
-# their own, balanced by a cell after the gate, where it stops with it, and a branch's mean
-# counts only the sinks that no such gate separates from it.
-set ::inner_gates [dict create]
-foreach branch $branches {
-    lassign $branch inst pin_names
-    if {![[$inst getMaster] isBlock]} {
-        group_sinks [clock_cell_output $inst]
-    }
-}
-set gate_names {}
-while {[dict size $::inner_gates] > [llength $gate_names]} {
-    foreach name [dict keys $::inner_gates] {
-        if {$name ni $gate_names} {
-            lappend gate_names $name
-            group_sinks [clock_cell_output [$block findInst $name]]
-        }
-    }
-}
-foreach name $gate_names {
-    lappend branches [list [$block findInst $name] [list GCLK]]
-}
-utl::info FLW 956 "[llength $gate_names] clock gates inside the units form groups of their own"
-
 # An SRAM launches its read data about 5.6 ns after its clock at the slow corner, so its clock
 # must not arrive after the registers that capture that data. Balanced to the latest branch mean,
 # with its buffer added after the balancing, the lane 0 weight bank was clocked at 3.30 ns against
@@ -469,10 +415,10 @@ proc branch_target {branch latest latency readers} {
     return [expr {min($latest, $sum / $count)}]
 }
 
-# One step of delay at an SRAM's clock pins, or -1 where none fits. The first step puts a
-# sg13g2_buf_8 beside the pins, since a delay cell's weak output gave them 0.28 to 0.31 ns of slew
-# at global route (trial on this netlist), and a delay cell ahead of it where the gap is larger
-# than the buffer alone closes; later steps add delay cells at the buffer's input.
+# One step of delay at an SRAM's clock pins. The first step puts a sg13g2_buf_8 beside the pins,
+# since a delay cell's weak output gave them 0.28 to 0.31 ns of slew at global route (trial on this
+# netlist), and a delay cell ahead of it where the gap is larger than the buffer alone closes;
+# later steps add delay cells at the buffer's input.
 set ::sram_buffers 0
 proc sram_delay_step {inst pin_names gap delay_count} {
     set iterm [$inst findITerm [lindex $pin_names 0]]
@@ -486,24 +432,15 @@ proc sram_delay_step {inst pin_names gap delay_count} {
             set buffer [[$other getInst] getName]
         }
     }
-    # A step is taken only where it keeps the pins at or before their target: a later SRAM clock
-    # costs its read paths setup, an earlier one costs nothing (in run grt_b the buffer alone,
-    # about 0.17 ns, took four banks 0.06 to 0.09 ns past their read registers)
     if {$buffer ne ""} {
-        if {$gap < 0.22} {
-            return -1
-        }
         set input [[[ord::get_db_block] findInst $buffer] findITerm A]
         insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [[$input getNet] getName] \
             -load_pins [list $buffer/A] -location $location \
             -buffer_name "clock_balance_$delay_count" -net_name "clock_balance_net_$delay_count"
         return 1
     }
-    if {$gap < 0.18} {
-        return -1
-    }
     set added 0
-    if {$gap > 0.42} {
+    if {$gap > 0.3} {
         insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [$net getName] -load_pins $loads \
             -location $location \
             -buffer_name "clock_balance_$delay_count" -net_name "clock_balance_net_$delay_count"
@@ -535,7 +472,7 @@ set latest [tcl::mathfunc::max {*}$means]
 utl::info FLW 940 [format "%d branches below the tap, latest mean latency %.3f ns" \
     [llength $branches] $latest]
 
-set tolerance 0.08
+set tolerance 0.15
 set delay_count 0
 for {set round 0} {$round < 10} {incr round} {
     set inserted 0
@@ -546,34 +483,15 @@ for {set round 0} {$round < 10} {incr round} {
         }
         lassign $branch inst pin_names
         if {[[$inst getMaster] isBlock]} {
-            set added [sram_delay_step $inst $pin_names [expr {$target - $mean}] $delay_count]
-            if {$added >= 0} {
-                incr delay_count $added
-                incr inserted
-            }
+            incr delay_count [sram_delay_step $inst $pin_names [expr {$target - $mean}] $delay_count]
+            incr inserted
             continue
         }
-        # A delay cell adds 0.2 to 0.3 ns at the slow corner, a sg13g2_buf_2 about 0.1 ns
-        set cell [expr {$target - $mean > 0.25 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
         set pin_name [lindex $pin_names 0]
         set net [[$inst findITerm $pin_name] getNet]
         lassign [[$inst findITerm $pin_name] getAvgXY] found x y
-        if {$pin_name eq "GCLK"} {
-            # A gate that drives registers itself gets a sg13g2_buf_4, which can drive them
-            set loads {}
-            foreach iterm [$net getITerms] {
-                if {[$iterm isInputSignal]} {
-                    lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-                    set master [[$iterm getInst] getMaster]
-                    if {[$master isSequential] && ![regexp {^sg13g2_(slgcp|lgcp)_} [$master getName]]} {
-                        set cell sg13g2_buf_4
-                    }
-                }
-            }
-        } else {
-            set loads [lmap pin $pin_names {string cat [$inst getName] / $pin}]
-        }
-        insert_buffer -buffer_cell $cell -net [$net getName] -load_pins $loads \
+        insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [$net getName] \
+            -load_pins [lmap pin $pin_names {string cat [$inst getName] / $pin}] \
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
             -buffer_name "clock_balance_$delay_count" -net_name "clock_balance_net_$delay_count"
         incr delay_count
@@ -622,88 +540,6 @@ foreach branch $branches mean $means {
 utl::info FLW 942 "$delay_count delay cells balance the branches below the tap"
 
 utl::info FLW 949 "$::sram_buffers SRAM clock inputs get a buffer beside their pins"
-estimate_parasitics -placement
-
-# Early leaves
-# Below the balanced groups, the leaves of one tree still differ by their depth and wire: on the
-# tree of grt_b (placement estimates) the CLK registers spread over 0.47 ns, 0.32 ns between the
-# 2nd and the 98th percentile, and the earliest were single leaves in the biquad's tree. Every
-# leaf whose registers arrive on average more than 0.3 ns before the 98th percentile gets a
-# buffer between its driver and those registers.
-set latency [sink_latencies]
-set leaf_nets [dict create]
-foreach branch $branches {
-    lassign $branch inst pin_names
-    if {[[$inst getMaster] isBlock]} {
-        continue
-    }
-    lassign [collect_clock_nets [clock_cell_output $inst]] nets sinks
-    foreach net $nets {
-        dict set leaf_nets [$net getName] $net
-    }
-}
-set arrivals {}
-set leaves {}
-dict for {name net} $leaf_nets {
-    set sum 0.0
-    set count 0
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {![$iterm isInputSignal] || ![$master isSequential] || [$master isBlock]
-            || [regexp {^sg13g2_(slgcp|lgcp)_} [$master getName]]} {
-            continue
-        }
-        set sink [string map {\\ {}} [$inst getName]]
-        if {[dict exists $latency $sink]} {
-            set sum [expr {$sum + [dict get $latency $sink]}]
-            lappend arrivals [dict get $latency $sink]
-            incr count
-        }
-    }
-    if {$count > 0} {
-        lappend leaves [list $net [expr {$sum / $count}]]
-    }
-}
-set arrivals [lsort -real $arrivals]
-set top [lindex $arrivals [expr {[llength $arrivals] * 98 / 100}]]
-set leaf_count 0
-foreach leaf $leaves {
-    lassign $leaf net mean
-    if {$top - $mean <= 0.3} {
-        continue
-    }
-    # The cell drives the registers, so it is a sg13g2_buf_4 (about 0.1 ns); a sg13g2_buf_2 or a
-    # delay cell there gave 0.34 ns of clock-pin slew (trial grt_c). Leaves further behind get a
-    # delay cell ahead of it.
-    # Only the leaf's registers move: a net that also feeds buffers keeps them on its driver
-    set loads {}
-    set driver ""
-    foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {[$iterm isOutputSignal]} {
-            set driver $iterm
-        } elseif {[$iterm isInputSignal] && [$master isSequential] && ![$master isBlock]
-                  && ![regexp {^sg13g2_(slgcp|lgcp)_} [$master getName]]} {
-            lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        }
-    }
-    if {$driver eq ""} {
-        continue
-    }
-    lassign [$driver getAvgXY] found x y
-    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -load_pins $loads \
-        -location $location -buffer_name "clock_leaf_$leaf_count" -net_name "clock_leaf_net_$leaf_count"
-    if {$top - $mean > 0.45} {
-        insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [$net getName] \
-            -load_pins [list "clock_leaf_$leaf_count/A"] -location $location \
-            -buffer_name "clock_leaf_delay_$leaf_count" -net_name "clock_leaf_delay_net_$leaf_count"
-    }
-    incr leaf_count
-}
-utl::info FLW 957 [format "%d of %d leaves more than 0.3 ns before the 98th percentile (%.3f ns) get a cell" \
-    $leaf_count [llength $leaves] $top]
 estimate_parasitics -placement
 
 # CLK latency over the sinks of every branch. The stock reports stop inside a hook (can't
