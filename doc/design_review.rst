@@ -84,12 +84,15 @@ covers the case.
        slow corner.
      - minor
      - About 1,000 delay cells are budgeted for hold repair at the SRAM inputs.
-     - hold at the slow and fast corners in sign-off. Run signoff_0737 (layout of flow_0737):
-       every functional SRAM input meets hold; misses remain at BIST address inputs only (worst
-       -0.113 ns at ``u_core.u_lms.u_lane_1.u_weight_ram.u_macro/B_BIST_ADDR[4]``, 4 endpoints at
-       the slow corner and 8 at the fast one). In signoff_0406 the worst miss was -0.40 ns at the
-       coefficient bank's ``A_DIN[1]`` (26 endpoints), in signoff_1923 75 SRAM inputs missed at
-       the fast corner
+     - hold at the slow and fast corners in sign-off. Run signoff_1331 (layout of flow_1331,
+       commit 334998a): every SRAM input meets hold at every corner and mode, the BIST address
+       inputs too; the worst hold slack of the run is 0.005 ns in scan shift at the fast corner
+       (``spi_cs_n`` to the SPI shift register), the worst in function mode 0.087 ns. The tree
+       stage clocks each SRAM no later than its read registers, and the repair at global route
+       keeps 0.3 ns of hold at SRAM inputs. In signoff_0737 the BIST address inputs missed by
+       -0.113 ns (4 endpoints at the slow corner, 8 at the fast one), in signoff_0406 the
+       coefficient bank's ``A_DIN[1]`` by -0.40 ns (26 endpoints), in signoff_1923 75 SRAM
+       inputs at the fast corner
    * - R10
      - Metal5 runs horizontally and the SRAM strips block Metal1 to Metal4, so no signal can cross
        the lane stack from north to south.
@@ -99,8 +102,8 @@ covers the case.
      - floorplan check (corridor kept free); routing runs flow_1058 to flow_0737 (no overflow, no
        router marker). Until flow_0127 nets that joined cells on both sides of a bank carried up
        to 0.4 pF of routed wire that placement estimates did not see (worst setup -13.95 ns in
-       signoff_0406); with the fences the worst setup path in signoff_0737 is an SRAM read
-       (-0.037 ns)
+       signoff_0406); with the fences the worst setup path is an SRAM read: -0.037 ns in
+       signoff_0737, +0.031 ns in signoff_1331 (lane 1's history bank into ``rdata[29]``)
    * - R11
      - LANES of 2 or 4 changes the SRAM count and does not fit this floorplan.
      - minor
@@ -117,9 +120,9 @@ covers the case.
      - minor
      - A holding register that CS_N does not clear, and a toggle request synchronized into CLK.
      - ``+test=spi`` (back-to-back write frames at 20 MHz), on the RTL and, in runs
-       signoff_1239, signoff_1923, signoff_0406 and signoff_0737, on the final netlists of
-       flow_1239, flow_1923, flow_0127 and flow_0737 with their SRAMs started at ones and at three
-       random fills (gatesim, 20 of 20 items passed)
+       signoff_1239, signoff_1923, signoff_0406, signoff_0737 and signoff_1331, on the final
+       netlists of flow_1239, flow_1923, flow_0127, flow_0737 and flow_1331 with their SRAMs
+       started at ones and at three random fills (gatesim, 20 of 20 items passed)
    * - R14
      - A rounded y in the transposed state update amplifies rounding noise by about 80 dB in a
        100 Hz section at 384 kHz.
@@ -224,8 +227,9 @@ The rows K1 to K3 are faults of the plan that the layout of flow_1923 showed.
        path still fails after it.
      - flow_0737 and signoff_0737 (commit 284b58c): with the placement fences of K2 the repair
        on global-route parasitics runs in the flow in 14 minutes, and sign-off reads setup
-       -0.037 ns on 2 endpoints (an SRAM read into its output register); no register stage was
-       needed
+       -0.037 ns on 2 endpoints (an SRAM read into its output register); signoff_1331 (commit
+       334998a), with each SRAM clocked no later than its read registers: setup met at every
+       corner and mode, worst +0.031 ns; no register stage was needed
    * - C3
      - The clock check compared the latest arrival with 3.5 ns, and the budget had no line for
        the branch from a gate to its engine.
@@ -257,10 +261,11 @@ The rows K1 to K3 are faults of the plan that the layout of flow_1923 showed.
      - The level is built by script: gates at the tap, matched branches of four buffers to each
        engine's centroid, one ungated branch for each unit. Leaves whose sinks lie beyond an
        SRAM get a buffer of their own on that side.
-     - signoff_0737: every clock-pin slew within sign-off's limits (flow_0127: 631 ps at 22
-       pins); late insertion 3.104 ns (met) and skew 1.218 ns (over 0.6 ns) in the own clock check,
-       where the BIST clock pins of two SRAMs, left on an earlier net by the balancing, are the
-       earliest sinks
+     - signoff_1331: every clock-pin slew within sign-off's limits (flow_0127: 631 ps at 22
+       pins); late insertion 3.083 ns (met) and skew 0.786 ns (over 0.6 ns) in the own clock check,
+       with each SRAM's BIST clock pin on its functional pin's net (in signoff_0737 those pins
+       were the earliest sinks, and the skew 1.218 ns); the rest is the spread of the local trees
+       and of the gates inside the units
    * - K2
      - The model bank stands west of the corridor inside the FxLMS controller's logic, so
        controller nets join cells on both sides of it and route round it (net1711 of

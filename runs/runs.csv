@@ -19,7 +19,10 @@ flow_0737,2026-12-26 07:37,284b58c,GDS with seal ring and fill (flow part of mak
 signoff_0737,2026-12-26 10:06,284b58c,whole sign-off and own checks of flow_0737 (make signoff from a clean checkout),-0.037,-0.067,-0.081,0,0,1020020,"SIGNOFF FAIL, 25 passed; clocks and electrical fail only on their stale pending rows; open slack (2 setup endpoints at an SRAM read, hold at SRAM BIST address inputs); DRC and LVS clean; see flow_0737"
 eco_1015,2026-12-26 10:15,284b58c,ECO on flow_0737 (make eco; GDS not written),-0.037,not read,-0.096,0,0 router markers,not read,"hold repair on sign-off's parasitics reached 0 misses before the ECO route, but -0.141 ns (slow) and -0.096 ns (fast) after it; setup unchanged; GDS stage stopped; see flow_0737"
 release_1106,2026-12-26 11:06,265b218 (layout of flow_0737),"signoff run --release in the working checkout beside the lock, on flow_0737",-0.037,-0.067,-0.081,0,0,1020020,"SIGNOFF FAIL, 28 passed; failed: slack (the open misses) and mutants (25 of 30 by the design's own bench, which binds at a release); lock and record pass; see doc/release_notes.rst"
-grt_a,2026-12-26 12:57,334998a,global route (working build from the tree stage; flow content of 334998a),-0.323,-1.5,0.100,0,not run,1573719 (with SRAMs),"SRAM clocks balanced to their read registers, SRAM hold margin at the global-route repair; 17 setup endpoints, 86 hold buffers; own clock check on placement estimates: skew 0.723 ns, nominal 2.427 to 2.924 ns, late insertion 3.070 ns; capture hold -0.000 ns on placement estimates"
-grt_b,2026-12-26 13:02,334998a with a branch tolerance of 0.08 ns,tree stage (stopped),not read,not read,not read,not read,not run,not read,"scratch copy; CLK latency 3.128 to 3.875 ns at the tree stage against 3.051 to 3.643 ns, so stopped"
-grt_c,2026-12-26 14:17,trial of the gate-group and leaf balancing (commit after 334998a),global route (scratch copy),-0.192,-0.5,0.100,0,not run,not read,"52 gates inside the units balanced as groups, 42 early leaves lifted with sg13g2_buf_2 or a delay cell; own clock check on placement estimates: skew 0.600 ns, nominal 2.523 to 2.890 ns, but 0.343 ns of clock-pin slew behind a lifted leaf"
-grt_d,2026-12-26 14:58,trial of the gate-group and leaf balancing (commit after 334998a),global route (scratch copy),-0.266,-1.7,0.101,0,not run,not read,"as grt_c with sg13g2_buf_4 at the lifted leaves: skew 0.601 ns (func) and 0.610 ns (shift), nominal 2.522 to 2.890 ns, late insertion 3.034 ns, clock-pin slew 0.186 ns at slow on estimates (0.149 ns typical); 58 hold buffers"
+grt_a,2026-12-26 12:57,334998a,global route (working build from the tree stage; flow content of 334998a),-0.323,-1.5,0.100,0,not run,not read,"SRAM clocks balanced to their read registers, SRAM hold margin at the global-route repair; 17 setup endpoints, 86 hold buffers; own clock check on placement estimates: skew 0.723 ns, nominal 2.427 to 2.924 ns, late insertion 3.070 ns; capture hold -0.000 ns on placement estimates; see flow_1331"
+grt_b,2026-12-26 13:02,334998a with a branch tolerance of 0.08 ns,tree stage (stopped),not read,not read,not read,not read,not run,not read,"scratch copy; CLK latency 3.128 to 3.875 ns at the tree stage against 3.051 to 3.643 ns, so stopped; see flow_1331"
+grt_c,2026-12-26 14:17,974b543 (trial of the gate-group and leaf balancing; reverted),global route (scratch copy),-0.192,-0.5,0.100,0,not run,not read,"52 gates inside the units balanced as groups, 42 early leaves lifted with sg13g2_buf_2 or a delay cell; own clock check on placement estimates: skew 0.600 ns, nominal 2.523 to 2.890 ns, but 0.343 ns of clock-pin slew behind a lifted leaf; see flow_1331"
+grt_d,2026-12-26 14:58,974b543 (trial of the gate-group and leaf balancing; reverted),global route (scratch copy),-0.266,-1.7,0.101,0,not run,not read,"as grt_c with sg13g2_buf_4 at the lifted leaves: skew 0.601 ns (func) and 0.610 ns (shift), nominal 2.522 to 2.890 ns, late insertion 3.034 ns, clock-pin slew 0.186 ns at slow on estimates (0.149 ns typical); 58 hold buffers; see flow_1331"
+flow_1331,2026-12-26 13:31,334998a,GDS with seal ring and fill (flow part of make signoff from a clean checkout),0.071,0,0.082,0,0 router markers (sign-off DRC clean in signoff_1331),1021326,"SRAM clocks balanced to their read registers, SRAM hold margin at the global-route repair (setup -0.323 ns there, 17 endpoints); detailed route 63 min, wire 3,645,467 um; see flow_1331"
+signoff_1331,2026-12-26 16:04,334998a,whole sign-off and own checks of flow_1331 (make signoff from a clean checkout),0.031,0,0.005,0,0,1021326,"SIGNOFF FAIL, 27 passed; failed electrical only (one net of the global-route timing repair, 435.6 fF, 2.78 ns slew); slack met in every mode and corner; DRC and LVS clean; own checks: capture timing passes, skew 0.786 ns and idle 20.79% fail; see flow_1331"
+eco_post_grt,2026-12-26 16:25,d55f1bd (post_global_route.tcl on flow_1331's global-route database),global route (scratch session),-0.684 (that session's estimate),not read,0.100,not read,not run,not read,"rebuffer10385 swapped to sg13g2_buf_8: no non-pad net over its limits on global-route parasitics, setup unchanged; a second repair_design at the stage's margins buffered 78 nets (-0.68 to -1.02 ns), at 10% margin 12 buffers (-0.68 to -0.86 ns); see flow_1331"

@@ -4,11 +4,24 @@ Madanga-ANC is a standalone hybrid noise-cancellation chip for earbuds in IHP SG
 Three PDM microphones feed fixed biquad filters at 384 kHz and a three-lane FxLMS adaptive filter at 96 kHz, and the sum of all paths leaves as a 3.072 MHz PDM stream for the amplifier.
 A host sets it up over SPI, and a JTAG TAP controls scan and memory BIST.
 
-![Routed layout of run flow_0737](runs/flow_0737_route.png)
+![Routed layout of run flow_1331](runs/flow_1331_route.png)
+
+## Latest clean run: flow_1331 (after release 1.0)
+
+`make signoff` from a clean checkout of commit 334998a with an empty build folder (runs flow_1331 and signoff_1331, 13:31 to 17:10, 8 threads) ends in `SIGNOFF FAIL` with 27 checks passed and one failed: electrical, on a single net.
+Slack is met in every mode at every corner for the first time (worst setup +0.031 ns, worst hold +0.005 ns), and DRC, LVS, clocks, gatesim, power and IR pass.
+The design is not signed off.
+
+* Electrical: `rebuffer10385`, a `sg13g2_buf_1` that the timing repair at global route left on a net of about 600 um, drives 435.6 fF against 300 fF, 2.78 ns of slew against 2.51 ns at the slow corner. The commit after the run (d55f1bd) swaps such a buffer for a `sg13g2_buf_8` after that repair; a trial on the run's global-route database cleared the net with setup unchanged, but the change has not been through a full run.
+* Own clock check: skew 0.786 ns against 0.6 ns (1.218 ns in flow_0737); late insertion 3.083 ns passes.
+* Idle power 20.79% of full load against 15%.
+* At a release sign-off counts the design's own bench only: 25 of 30 mutants against 26.
+
+The record is runs/flow_1331.rst, with the pictures and the trials beside the run.
 
 ## Release 1.0
 
-Release 1.0 is commit a34a67b.
+Release 1.0 is commit a34a67b; the figures in this section are those of its layout, flow_0737.
 Its layout is run flow_0737, made by `make signoff` from a clean checkout of commit 284b58c with an empty build folder; the commits since then change records, documents and `signoff/pending` only, so every flow stage hashes as it did there.
 That run ends in `SIGNOFF FAIL` with 25 checks passed (run signoff_0737), and the design is not signed off.
 Slack is open, and clocks and electrical fail only on their pending rows, which named misses that the run no longer has and came out in the commit after it.
@@ -24,30 +37,30 @@ What blocks sign-off, each with its figure, is listed below and in `signoff/pend
 
 ## Targets and results
 
-Figures are from run flow_0737 and its sign-off run and own checks (signoff_0737), commit 284b58c, unless the run column says otherwise.
+Figures are from run flow_1331 and its sign-off run and own checks (signoff_1331), commit 334998a, unless the run column says otherwise.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| timing at 138.24 MHz, func, shift and bist, slow and fast corners | no negative slack | setup -0.037 ns (slow, 2 endpoints, an SRAM read in lane 0); hold -0.113 ns (slow, 4 endpoints) and -0.081 ns (fast, 8), all at SRAM BIST address inputs; recovery and removal met; not met | signoff_0737 |
-| clock-pin slew | at most 150 ps (sign-off) | met at every corner and mode | signoff_0737 |
-| CLK insertion delay from the pad (late, 5% derate) | at most 3.5 ns | 2.03 to 3.10 ns (slow, extracted); met (flow_0127: 2.14 to 3.97 ns) | own clock_tree.tcl, signoff_0737 |
-| CLK skew over all sinks (late against early, less common-path pessimism) | at most 0.6 ns | 1.218 ns (slow; 0.097 ns of common-path pessimism removed), set by the BIST clock pins of the coefficient and model banks at 1.79 ns; not met (flow_0127: 1.99 ns) | own clock_tree.tcl, signoff_0737 |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | met | signoff_0737 |
-| idle standard-cell power | at most 15% of full load | 20.81% (7.949 of 38.190 mW, typical corner); not met (flow_0127: 20.33%) | own power_ratio.py, signoff_0737 |
-| fixed-filter power, cells and SRAMs | at most 60% of full load | 31.60% (estimate) | own power_ratio.py, signoff_0737 |
-| full-load power (workload run) | none | 41.07 mW in sign-off's power check; 40.93 mW in `make power`, of it 18.37 mW of clock network (typical corner, estimate: SRAMs from their Liberty views); flow_0127: 45.42 mW | signoff_0737, power_0737 |
-| static IR drop at full load | at most 1.6% per rail | VDD 0.32%, VSS 0.26% | signoff_0737 |
-| DRC, LVS | clean | DRC clean; LVS passes (27 of 27) | signoff_0737 |
+| timing at 138.24 MHz, func, shift and bist, slow and fast corners | no negative slack | met: setup +0.031 ns (slow, an SRAM read in lane 1), hold +0.005 ns (fast, scan shift, `spi_cs_n` to the SPI shift register), +0.087 ns in function mode; recovery and removal met (signoff_0737: setup -0.037 ns, hold -0.113 ns) | signoff_1331 |
+| clock-pin slew | at most 150 ps (sign-off) | met at every corner and mode | signoff_1331 |
+| CLK insertion delay from the pad (late, 5% derate) | at most 3.5 ns | 2.50 to 3.08 ns (slow, extracted); met | own clock_tree.tcl, signoff_1331 |
+| CLK skew over all sinks (late against early, less common-path pessimism) | at most 0.6 ns | 0.786 ns (slow; 0.098 ns of common-path pessimism removed; nominal 2.377 to 2.937 ns); not met (signoff_0737: 1.218 ns) | own clock_tree.tcl, signoff_1331 |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | one net over: 435.6 fF against 300 fF and 2.78 ns of slew against 2.51 ns (slow) at `rebuffer10385`; not met | signoff_1331 |
+| idle standard-cell power | at most 15% of full load | 20.79% (7.935 of 38.163 mW, typical corner); not met | own power_ratio.py, signoff_1331 |
+| fixed-filter power, cells and SRAMs | at most 60% of full load | 31.59% (estimate) | own power_ratio.py, signoff_1331 |
+| full-load power (workload run) | none | 41.04 mW in sign-off's power check, of it 18.32 mW of clock network (typical corner, estimate: SRAMs from their Liberty views); `make power` was last run on flow_0737 (40.93 mW) | signoff_1331, power_0737 |
+| static IR drop at full load | at most 1.6% per rail | 0.32% on the worse rail | signoff_1331 |
+| DRC, LVS | clean | DRC clean; LVS passes (27 of 27) | signoff_1331 |
 | feedback latency (FB_LATENCY) | at most 72 cycles | 37 cycles | bench `+test=workload` |
 | FxLMS pass (LMS_PASS_CYCLES) | within 1,440 cycles | 790 cycles | bench `+test=workload` |
-| size | about 44,000 logic cells at 3 lanes (first estimate 32,000; sign-off ceiling 64,000) | 43,225 logic cells, 7,627 registers (sign-off allows 1.5 times its planned 64,000) | signoff_0737 |
-| die area | at most 5,607,424 um2 | 5,607,424 um2 (2,368 um square) | signoff_0737 |
-| utilization of the placed core | none (52% at the start) | 54.97% | own utilization.tcl, signoff_0737 |
-| TopMetal2 spacing TM2.bR | no violation | 0 | own tm2_spacing.py, signoff_0737 |
-| scan | four chains, every CLK and SCLK flop | 1,892 + 3 x 1,891 flops, 62 lockup latches; shift through every chain and capture of 32 patterns (242,080 bits, 0 mismatches) on the final netlist without delays | own check_scan.tcl, scan_shift.sh, signoff_0737; scan_capture.sh (runs/gatesim_0737.rst) |
-| scan capture timing | no negative slack | setup 0.655 ns; hold -0.167 ns (slow) and -0.111 ns (fast) at one SRAM BIST address input; not met | own capture_timing.tcl, signoff_0737 |
-| coverage | sign-off's bars | lines 98.8%, branches 95.9% | signoff_0737 |
-| mutants | 85% (26 of 30) | 26 of 30 with the extra bench, 25 by the design's own bench, which binds at a release | signoff_0737 |
+| size | about 44,000 logic cells at 3 lanes (first estimate 32,000; sign-off ceiling 64,000) | 43,225 logic cells (sign-off allows 1.5 times its planned 64,000) | signoff_1331 |
+| die area | at most 5,607,424 um2 | 5,607,424 um2 (2,368 um square) | signoff_1331 |
+| utilization of the placed core | none (52% at the start) | 54.97% | own utilization.tcl, signoff_1331 |
+| TopMetal2 spacing TM2.bR | no violation | 0 | own tm2_spacing.py, signoff_1331 |
+| scan | four chains, every CLK and SCLK flop | 1,892 + 3 x 1,891 flops, 62 lockup latches; shift through every chain on the final netlist without delays; capture of 32 patterns (0 mismatches) on flow_0737's netlist | own check_scan.tcl, scan_shift.sh, signoff_1331; scan_capture.sh (runs/gatesim_0737.rst) |
+| scan capture timing | no negative slack | setup 0.771 ns, hold 0.218 ns (slow) and 0.060 ns (fast); met (signoff_0737: hold -0.167 ns) | own capture_timing.tcl, signoff_1331 |
+| coverage | sign-off's bars | lines 98.8%, branches 95.9% | signoff_1331 |
+| mutants | 85% (26 of 30) | 26 of 30 with the extra bench, 25 by the design's own bench, which binds at a release | signoff_1331 |
 
 Run records are kept in `runs/`, each with the tool lines it rests on, and the pictures of each full run (cells by unit, the CLK tree, the routed layout) beside them.
 Power figures include the SRAMs through the kit's Liberty views of the macros and are estimates.
@@ -57,22 +70,23 @@ Power figures include the SRAMs through the kit's Liberty views of the macros an
 **RTL freeze:** the RTL is frozen at commit e7fdb60; `rtl/` has not changed since.
 From here on an RTL change needs a reason from a report, a review or a failing test.
 
-Changed since flow_0127 (setup -13.95 ns), each with its reason in its commit:
+Changed since flow_0737 (setup -0.037 ns, hold -0.113 ns), in commits 4044124 and 334998a, each with its reason, and run as flow_1331:
 
-* Placement fences (`flow/unit_fences.tcl`): during global placement each FxLMS lane stays in its own SRAM channel and the controller under the model bank, whose pins face it. Before, the placer had split the controller across the model bank and the lanes across two channels each, and their nets routed round the banks. Setup at global route went from -16.83 to -2.27 ns and the routed wire fell by 11%.
-* Repair on global-route parasitics in the flow, which the routing detours had kept from finishing: -2.27 to -0.41 ns at global route in 14 minutes.
-* Clock leaves whose sinks lie beyond an SRAM from their driver get a buffer on that side; every clock pin now meets 150 ps.
+* Before the balancing, each SRAM's BIST clock pin moves to the net of its functional clock pin, so that both get the same delay cells (the BIST clock pins of two banks had been the earliest sinks at 1.79 ns).
+* An SRAM's clock pins are balanced to the mean latency of the registers that capture its read data where that is earlier than the latest branch mean, and the buffer beside its pins counts in the balancing; it used to follow the balancing and clocked the lane 0 weight bank 0.8 ns after its read register.
+* During the repair on global-route parasitics, captures at SRAM clock pins get 0.2 ns more hold uncertainty, since the SRAMs' large hold times move with slews that the estimate misses; it comes off before the stage writes its constraints.
 
-Changed after release 1.0, not yet through a full run:
+Changed after flow_1331, not yet through a full run:
 
-* Before the balancing, each SRAM's BIST clock pin moves to the net of its functional clock pin (`flow/post_cts.tcl`), so that both get the same delay cells. On the placed design of flow_0737, judged after global route on estimated wires, the own clock check's skew fell from 1.12 to 0.74 ns, still over 0.6 ns.
+* After the timing repair at global route, a buffer that drives a net over its slew or capacitance limit becomes a `sg13g2_buf_8` (commit d55f1bd, `flow/post_global_route.tcl`), for the one electrical miss of signoff_1331. `make` reruns the flow from the global-route stage.
+* A trial tree stage that balances the gates inside the units as groups and lifts the earliest leaves (commit 974b543) read a skew of 0.601 ns on placement estimates at global route against 0.723 ns; it has not been routed and is reverted in the commit after it, so the tree stage is that of flow_1331.
 
 What is open, each in `signoff/pending` where sign-off or an own check reads it:
 
-* The two setup endpoints and the SRAM BIST hold misses above. The ECO stage (`make eco`, not part of `make signoff`) was run on flow_0737 as a trial: on the extracted layout its hold repair reached no miss before its own route, but -0.141 ns after it, and the setup miss, whose cause is the SRAM's clock arrival, is out of its reach (run eco_1015, runs/flow_0737.rst).
-* The CLK skew: the balancing leaves the BIST clock pins of the coefficient and model banks on an earlier net than their functional clock pins (1.8 ns against 2.5 to 3.1 ns at the slow corner). Without those pins the spread is about 0.8 ns, still over 0.6 ns (trial on flow_0633).
+* The electrical miss above, until a run shows the net within its limits.
+* The CLK skew: 0.786 ns on the extracted layout. Its spread is that of the local trees below the balanced branches and of the gates inside the units (the biquad's section-state gates, the CIC stage gates), which the tree builder builds each on its own.
 * Idle power: the ungated branches and local trees of `sg13g2_buf_16` run in idle, and 264 engine control registers hang straight from the clock. A trial tree of `sg13g2_buf_8` and `sg13g2_buf_4` took idle power from 8.71 to 6.39 mW and full load from 40.07 to 33.67 mW (estimates on placement parasitics), 19.0% instead of 21.7%, but made CLK 0.3 to 0.7 ns later; it was not taken.
-* Mutants at a release: see above. A probe bench reached none of survivors 12, 18 and 20 at the pins within the specification (doc/verification.rst, section "Mutants").
+* Mutants at a release: a probe bench reached none of survivors 12, 18 and 20 at the pins within the specification (doc/verification.rst, section "Mutants").
 
 ## Build and test
 
