@@ -32,7 +32,7 @@ PLACE_INPUTS     = $(PROJECT)/flow/config.mk $(PROJECT)/flow/post_resize.tcl $(P
 CTS_INPUTS       = $(PROJECT)/flow/cts.mk $(PROJECT)/flow/clock_trunk.tcl $(PROJECT)/flow/post_cts.tcl \
                    $(PROJECT)/flow/repair_modes.tcl
 GRT_INPUTS       = $(PROJECT)/flow/route.mk $(PROJECT)/flow/pre_global_route.tcl $(PROJECT)/flow/sram_antennas.tcl \
-                   $(PROJECT)/flow/post_global_route.tcl
+                   $(PROJECT)/flow/post_global_route.tcl $(PROJECT)/flow/limit_violations.tcl
 ROUTE_INPUTS     = $(PROJECT)/flow/route.mk $(PROJECT)/flow/pre_route.tcl
 FINAL_INPUTS     = $(PROJECT)/flow/route.mk
 GDS_INPUTS       = $(PROJECT)/Makefile $(PROJECT)/scripts/metal_fill.drc

@@ -16,7 +16,7 @@ ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
            DESIGN_CONFIG=$(PROJECT)/flow/config.mk WORK_HOME=$(WORK) \
            FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES)
 
-ECO_INPUTS = $(PROJECT)/flow/eco.mk $(PROJECT)/flow/eco.tcl
+ECO_INPUTS = $(PROJECT)/flow/eco.mk $(PROJECT)/flow/eco.tcl $(PROJECT)/flow/limit_violations.tcl
 ECO_HASH  := $(call content_hash,$(ECO_INPUTS),$(FINAL_HASH))
 
 .PHONY: eco eco-gds

@@ -110,25 +110,10 @@ eco_report "after repair_design"
 # a route round the lane stack, so it leaves most detoured nets alone. Each of them gets a
 # strong buffer beside its driver instead. Output pads are left out, because their limits face
 # the board load.
-set violators [file join $::env(OBJECTS_DIR) eco_violators.rpt]
-report_check_types -max_slew -max_capacitance -violators > $violators
-set stream [open $violators]
+source $::env(DESIGN_DIR)/limit_violations.tcl
 set driven [dict create]
-foreach line [split [read $stream] "\n"] {
-    if {![regexp {^(\S+)/(\S+)\s.*\(VIOLATED\)} $line -> inst_name pin_name]} {
-        continue
-    }
-    # The timer prints bus brackets plain, and the database keeps them escaped
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-        utl::warn FLW 968 "No instance $inst_name for a limit violation in $violators."
-        continue
-    }
-    set net [[$inst findITerm $pin_name] getNet]
-    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+foreach net [limit_violation_nets [file join $::env(OBJECTS_DIR) eco_violators.rpt]] {
+    if {[llength [$net getBTerms]] > 0} {
         continue
     }
     set driver ""
@@ -145,7 +130,6 @@ foreach line [split [read $stream] "\n"] {
         dict set driven [$net getName] $driver
     }
 }
-close $stream
 set buffer_count 0
 dict for {name driver} $driven {
     set box [[$driver getInst] getBBox]

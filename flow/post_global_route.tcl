@@ -11,28 +11,20 @@ unset_clock_uncertainty -hold [get_pins $::sram_clock_pins]
 # 2.51 ns, the only electrical miss of signoff_1331. A second repair_design here buffered such
 # nets and cost setup, since no timing repair follows (-0.68 to -0.86 ns on the global-route
 # estimate of flow_1331, trial), so a buffer of the kit that drives a net over its slew or
-# capacitance limit becomes a sg13g2_buf_8 in its place instead, which is faster too. Output pads
-# are left out, since their limits face the board load.
+# capacitance limit becomes a sg13g2_buf_8 in its place instead, which is faster too. Nets on a
+# pad are left out, since output pads' limits face the board load.
 estimate_parasitics -global_routing
-set block [ord::get_db_block]
-set violators [file join $::env(OBJECTS_DIR) grt_violators.rpt]
-report_check_types -max_slew -max_capacitance -violators > $violators
-set stream [open $violators]
+source $::env(DESIGN_DIR)/limit_violations.tcl
 set drivers [dict create]
-foreach line [split [read $stream] "\n"] {
-    if {![regexp {^(\S+)/(\S+)\s.*\(VIOLATED\)} $line -> inst_name pin_name]} {
-        continue
+foreach net [limit_violation_nets [file join $::env(OBJECTS_DIR) grt_violators.rpt]] {
+    set on_pad 0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$master isPad]} {
+            set on_pad 1
+        }
     }
-    # The timer prints bus brackets plain, and the database keeps them escaped
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
-    }
-    if {$inst eq "NULL" || [[$inst getMaster] isPad] || [[$inst getMaster] isBlock]} {
-        continue
-    }
-    set net [[$inst findITerm $pin_name] getNet]
-    if {$net eq "NULL"} {
+    if {$on_pad} {
         continue
     }
     foreach iterm [$net getITerms] {
@@ -42,7 +34,6 @@ foreach line [split [read $stream] "\n"] {
         }
     }
 }
-close $stream
 dict for {name master} $drivers {
     utl::info FLW 958 "$name: $master drives a net over its slew or capacitance limit, now sg13g2_buf_8"
     replace_cell [get_cells [string map {\\ {}} $name]] sg13g2_buf_8
