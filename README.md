@@ -78,7 +78,7 @@ Changed since flow_0737 (setup -0.037 ns, hold -0.113 ns), in commits 4044124 an
 
 Changed after flow_1331, not yet through a full run:
 
-* After the timing repair at global route, a buffer that drives a net over its slew or capacitance limit becomes a `sg13g2_buf_8` (commit d55f1bd, `flow/post_global_route.tcl`), for the one electrical miss of signoff_1331. `make` reruns the flow from the global-route stage.
+* After the timing repair at global route, a buffer that drives a net over its slew or capacitance limit becomes a `sg13g2_buf_8` (commits d55f1bd and a67f555, `flow/post_global_route.tcl`), for the one electrical miss of signoff_1331; on that run's global-route database it swapped two buffers with setup unchanged. `make` reruns the flow from the global-route stage. The ECO stage reads the same violation list through `flow/limit_violations.tcl` and has not been run since.
 * A trial tree stage that balances the gates inside the units as groups and lifts the earliest leaves (commit 974b543) read a skew of 0.601 ns on placement estimates at global route against 0.723 ns; it has not been routed and is reverted in the commit after it, so the tree stage is that of flow_1331.
 
 What is open, each in `signoff/pending` where sign-off or an own check reads it:
