@@ -174,3 +174,10 @@ the own clock check on placement estimates (runs.csv rows grt_a to grt_d):
 On estimates, grt_a read 0.723 ns where the extracted layout of this run reads 0.786 ns. The
 grt_d tree is kept as commit 974b543 and reverted in the commit after it, so that the flow stays
 as signed here; it has not been routed.
+
+After the run, the global-route stage of commit a67f555 ran in the working build from the tree
+stage (run grt_1714, 7 threads). Inside the stage the hook swapped ``rebuffer10385`` and
+``fanout10041`` for ``sg13g2_buf_8``; its report after the incremental route lists no net over its
+limits apart from output pads and two BIST inputs of the model bank on the estimate, which
+sign-off passed on this run's extraction, and setup read -0.684 ns before and after the swap on
+the stage's own estimate. It has not been routed.

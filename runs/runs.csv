@@ -26,3 +26,4 @@ grt_d,2026-12-26 14:58,974b543 (trial of the gate-group and leaf balancing; reve
 flow_1331,2026-12-26 13:31,334998a,GDS with seal ring and fill (flow part of make signoff from a clean checkout),0.071,0,0.082,0,0 router markers (sign-off DRC clean in signoff_1331),1021326,"SRAM clocks balanced to their read registers, SRAM hold margin at the global-route repair (setup -0.323 ns there, 17 endpoints); detailed route 63 min, wire 3,645,467 um; see flow_1331"
 signoff_1331,2026-12-26 16:04,334998a,whole sign-off and own checks of flow_1331 (make signoff from a clean checkout),0.031,0,0.005,0,0,1021326,"SIGNOFF FAIL, 27 passed; failed electrical only (one net of the global-route timing repair, 435.6 fF, 2.78 ns slew); slack met in every mode and corner; DRC and LVS clean; own checks: capture timing passes, skew 0.786 ns and idle 20.79% fail; see flow_1331"
 eco_post_grt,2026-12-26 16:25,d55f1bd (post_global_route.tcl on flow_1331's global-route database),global route (scratch session),-0.684 (that session's estimate),not read,0.100,not read,not run,not read,"rebuffer10385 swapped to sg13g2_buf_8: no non-pad net over its limits on global-route parasitics, setup unchanged; a second repair_design at the stage's margins buffered 78 nets (-0.68 to -1.02 ns), at 10% margin 12 buffers (-0.68 to -0.86 ns); see flow_1331"
+grt_1714,2026-12-26 17:14,a67f555,global route (working build from the tree stage; 7 threads),-0.684 (estimate after the stage's incremental routes and diodes),not read,0.100,0,not run,not read,"the global-route hook of d55f1bd and a67f555 inside the stage: rebuffer10385 and fanout10041 become sg13g2_buf_8, no non-pad net over its limits apart from two SRAM BIST inputs on the estimate (sign-off passed them in signoff_1331), setup unchanged by the swap; not routed; see flow_1331"
