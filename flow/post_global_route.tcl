@@ -16,6 +16,7 @@ unset_clock_uncertainty -hold [get_pins $::sram_clock_pins]
 estimate_parasitics -global_routing
 source $::env(DESIGN_DIR)/limit_violations.tcl
 set drivers [dict create]
+set split_nets [dict create]
 foreach net [limit_violation_nets [file join $::env(OBJECTS_DIR) grt_violators.rpt]] {
     set on_pad 0
     foreach iterm [$net getITerms] {
@@ -27,18 +28,70 @@ foreach net [limit_violation_nets [file join $::env(OBJECTS_DIR) grt_violators.r
     if {$on_pad} {
         continue
     }
+    set swapped 0
     foreach iterm [$net getITerms] {
         set master [[$iterm getInst] getMaster]
         if {[$iterm isOutputSignal] && [regexp {^sg13g2_buf_[124]$} [$master getName]]} {
             dict set drivers [[$iterm getInst] getName] [$master getName]
+            set swapped 1
         }
     }
+    if {!$swapped} {
+        dict set split_nets [$net getName] $net
+    }
 }
+# The changes go inside one incremental route, which takes every net that they touch. The
+# detailed placement at its start moves nothing on the legal placement; it readies the placer's
+# grid that insert_buffer -location legalizes on (OpenROAD stopped with a floating-point
+# exception in pointOffMacro without it).
+global_route -start_incremental
+detailed_placement
 dict for {name master} $drivers {
     utl::info FLW 958 "$name: $master drives a net over its slew or capacitance limit, now sg13g2_buf_8"
     replace_cell [get_cells [string map {\\ {}} $name]] sg13g2_buf_8
 }
-global_route -start_incremental
+
+# A net over its limit whose driver is no weaker buffer gets a sg13g2_buf_8 beside its loads
+# In flow_1827 the stage's report after this hook listed
+# u_core.u_lms.u_smodel_ram.u_macro/A_BIST_ADDR[7] at 0.91 ns against the SRAM pin's 0.38 ns
+# (fast corner, estimate): its net runs about 270 um from a sg13g2_buf_8 of repair_design to the
+# SRAM's pin and its diode, and signoff_1827 read 0.79 ns against 0.595 ns at the slow corner,
+# the run's only electrical miss. The slew there comes from the wire, which a stronger driver
+# does not shorten, so the new buffer takes every load of the net (an SRAM input keeps its
+# diode) and stands at their mean pin position.
+set dbu [[$block getTech] getDbUnitsPerMicron]
+set split_count 0
+dict for {name net} $split_nets {
+    set loads {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            set box [[$iterm getInst] getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        set inst_name [string map {\\ {}} [[$iterm getInst] getName]]
+        lappend loads [get_pins $inst_name/[[$iterm getMTerm] getName]]
+    }
+    if {[llength $loads] == 0} {
+        utl::error FLW 959 "Net $name is over a limit but has no load."
+    }
+    incr split_count
+    set x [expr {$sum_x / [llength $loads] / $dbu}]
+    set y [expr {$sum_y / [llength $loads] / $dbu}]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [string map {\\ {}} $name]] \
+        -load_pins $loads -location [list $x $y] -buffer_name grt_split_$split_count \
+        -net_name grt_split_net_$split_count
+    utl::info FLW 957 [format "%s: %d loads over a limit get grt_split_%d (sg13g2_buf_8) at (%.1f, %.1f) um" \
+        $name [llength $loads] $split_count $x $y]
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file \
     $::env(REPORTS_DIR)/congestion_post_final_resize.rpt
