@@ -27,3 +27,7 @@ flow_1331,2026-12-26 13:31,334998a,GDS with seal ring and fill (flow part of mak
 signoff_1331,2026-12-26 16:04,334998a,whole sign-off and own checks of flow_1331 (make signoff from a clean checkout),0.031,0,0.005,0,0,1021326,"SIGNOFF FAIL, 27 passed; failed electrical only (one net of the global-route timing repair, 435.6 fF, 2.78 ns slew); slack met in every mode and corner; DRC and LVS clean; own checks: capture timing passes, skew 0.786 ns and idle 20.79% fail; see flow_1331"
 eco_post_grt,2026-12-26 16:25,d55f1bd (post_global_route.tcl on flow_1331's global-route database),global route (scratch session),-0.684 (that session's estimate),not read,0.100,not read,not run,not read,"rebuffer10385 swapped to sg13g2_buf_8: no non-pad net over its limits on global-route parasitics, setup unchanged; a second repair_design at the stage's margins buffered 78 nets (-0.68 to -1.02 ns), at 10% margin 12 buffers (-0.68 to -0.86 ns); see flow_1331"
 grt_1714,2026-12-26 17:14,a67f555,global route (working build from the tree stage; 7 threads),-0.684 (estimate after the stage's incremental routes and diodes),not read,0.100,0,not run,not read,"the global-route hook of d55f1bd and a67f555 inside the stage: rebuffer10385 and fanout10041 become sg13g2_buf_8, no non-pad net over its limits apart from two SRAM BIST inputs on the estimate (sign-off passed them in signoff_1331), setup unchanged by the swap; not routed; see flow_1331"
+flow_1827,2026-12-26 18:27,ecd7a5b,GDS with seal ring and fill (flow part of make signoff from a clean checkout),0.078,0,0.083,0,0 router markers (sign-off DRC clean in signoff_1827),1021446,"the global-route hook swaps rebuffer10385 and fanout10041 to sg13g2_buf_8; up to the hook as flow_1331; detailed route 113 min beside flow_1835; see flow_1827"
+signoff_1827,2026-12-26 22:08,ecd7a5b,whole sign-off and own checks of flow_1827 (make signoff from a clean checkout),0.040,0,0.014,0,0,1021446,"SIGNOFF FAIL, 27 passed; failed electrical only (the model bank's A_BIST_ADDR[7], 0.79 ns slew against 0.595 ns at slow); the net of signoff_1331 within its limits; slack met in every mode and corner; DRC and LVS clean; see flow_1827"
+flow_1835,2026-12-26 18:35,741a5f0 (branch grt-test-modes),whole sign-off of a clean checkout (make signoff),-0.086,not read,0.079,0,0 (sign-off DRC clean),1021549,"test-mode hold repaired again at global route (6 hold buffers): shift removal at spi_cs_n 0.214 ns (fast), but output setup spi_cs_n to spi_miso -0.086 ns (slow), one antenna net (bus_coef[35], ratio 357) and the same A_BIST_ADDR[7] slew; SIGNOFF FAIL, 25 passed; not merged; see flow_1827"
+grt_split,2026-12-26 22:33,3c918c9 (post_global_route.tcl on flow_1827's global-route database),global route (scratch session),-0.684 (that session's estimate),not read,0.100,not read,not run,not read,"net5646 and net5718 (A_BIST_ADDR[7] and [1] of the model bank) get a sg13g2_buf_8 beside their loads: no pin over its limit apart from output pads on global-route parasitics, setup and hold unchanged; see flow_1827"
