@@ -59,6 +59,7 @@ dict for {name master} $drivers {
 # the run's only electrical miss. The slew there comes from the wire, which a stronger driver
 # does not shorten, so the new buffer takes every load of the net (an SRAM input keeps its
 # diode) and stands at their mean pin position.
+set block [ord::get_db_block]
 set dbu [[$block getTech] getDbUnitsPerMicron]
 set split_count 0
 dict for {name net} $split_nets {
