@@ -31,3 +31,4 @@ flow_1827,2026-12-26 18:27,ecd7a5b,GDS with seal ring and fill (flow part of mak
 signoff_1827,2026-12-26 22:08,ecd7a5b,whole sign-off and own checks of flow_1827 (make signoff from a clean checkout),0.040,0,0.014,0,0,1021446,"SIGNOFF FAIL, 27 passed; failed electrical only (the model bank's A_BIST_ADDR[7], 0.79 ns slew against 0.595 ns at slow); the net of signoff_1331 within its limits; slack met in every mode and corner; DRC and LVS clean; see flow_1827"
 flow_1835,2026-12-26 18:35,741a5f0 (branch grt-test-modes),whole sign-off of a clean checkout (make signoff),-0.086,not read,0.079,0,0 (sign-off DRC clean),1021549,"test-mode hold repaired again at global route (6 hold buffers): shift removal at spi_cs_n 0.214 ns (fast), but output setup spi_cs_n to spi_miso -0.086 ns (slow), one antenna net (bus_coef[35], ratio 357) and the same A_BIST_ADDR[7] slew; SIGNOFF FAIL, 25 passed; not merged; see flow_1827"
 grt_split,2026-12-26 22:33,3c918c9 (post_global_route.tcl on flow_1827's global-route database),global route (scratch session),-0.684 (that session's estimate),not read,0.100,not read,not run,not read,"net5646 and net5718 (A_BIST_ADDR[7] and [1] of the model bank) get a sg13g2_buf_8 beside their loads: no pin over its limit apart from output pads on global-route parasitics, setup and hold unchanged; see flow_1827"
+grt_2327,2026-12-26 23:27,3c918c9,global route (scratch build from flow_1827's tree stage; 4 threads),not read,not read,not read,not read,not run,not read,"the stage stopped in the hook at the new buffers (can't read block: ORFS sources the hook inside a procedure); fixed in 81e8adb, whose hook passed sourced inside a procedure on flow_1827's global-route database; the stage has not run again"

@@ -82,7 +82,7 @@ Changed since flow_1331, in commits d55f1bd and a67f555, and run as flow_1827:
 
 Changed after flow_1827, not yet through a full run:
 
-* At global route, a net over its limit whose driver is no such weaker buffer gets a `sg13g2_buf_8` beside its loads, and the swaps and these buffers go inside one incremental route (commit 3c918c9), for the electrical miss of signoff_1827. `make` reruns the flow from the global-route stage.
+* At global route, a net over its limit whose driver is no such weaker buffer gets a `sg13g2_buf_8` beside its loads, and the swaps and these buffers go inside one incremental route (commits 3c918c9 and 81e8adb), for the electrical miss of signoff_1827. 3c918c9 alone stopped the global-route stage at the new buffers (run grt_2327, from flow_1827's tree stage), since ORFS sources the hook inside a procedure; 81e8adb looks the block up in the hook, and the hook then passed when sourced inside a procedure on flow_1827's global-route database, but the stage itself has not run again. `make` reruns the flow from the global-route stage.
 * The Liberty views of `make views` are written from the function constraints without their driving cell, which write_timing_model counted into every arc (commit 40b7412; on flow_1331's layout at the fast corner, clock-to-output 0.117 ns lower). `make views` ran with it on flow_1827's layout and wrote all 15 files of its manifest; doc/integration.rst and the power tables still quote flow_0737, and `make power` was not rerun.
 * A trial tree stage that balances the gates inside the units as groups and lifts the earliest leaves (commit 974b543) read a skew of 0.601 ns on placement estimates at global route against 0.723 ns; it has not been routed and is reverted in the commit after it, so the tree stage is that of flow_1331 and flow_1827.
 
