@@ -70,7 +70,9 @@ on its extraction; the hook swaps only weaker buffers, and a stronger driver doe
 wire that makes this slew. The commit after the run (3c918c9) puts a ``sg13g2_buf_8`` beside the
 loads of such a net instead: on this run's global-route database it split ``net5646`` and
 ``net5718`` (bits 7 and 1) and left no pin over its limit apart from output pads, with setup
-(-0.684 ns) and hold (0.100 ns) unchanged on the estimate. It has not been through a full run.
+(-0.684 ns) and hold (0.100 ns) unchanged on the estimate. That trial sourced the hook at top
+level; inside the stage, where ORFS sources it in a procedure, it stopped at the new buffers
+(run grt_2327), and commit 81e8adb fixes that. It has not been through a full run.
 
 Slack is met in every mode at every corner again. The figures that sign-off wrote
 (runs/signoff.csv, from ``--record``):
