@@ -21,6 +21,7 @@ module lms_engine #(
     input  logic        lms_load,
     output logic [23:0] y,
     output logic        quiet,
+    output logic        busy,
     output logic [10:0] pass_cycles,
     output logic        weights_kept,
     input  logic [6:0]  host_req,
@@ -969,6 +970,10 @@ module lms_engine #(
             weights_kept <= 1'b1;
         end
     end
+
+    // A start clear or a pass is under way: the phase counter is not idle. Once started, a pass
+    // runs to its end whatever run does.
+    assign busy = (phase != PHASE_IDLE);
 
     // Clock gate request
     assign active = run || run_q || clear_pending || pass_pending || (phase != PHASE_IDLE)

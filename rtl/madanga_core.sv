@@ -216,6 +216,7 @@ module madanga_core (
     // FxLMS engine
     logic [23:0] lms_y;
     logic        lms_quiet;
+    logic        lms_busy;
     logic [10:0] pass_cycles;
     logic        weights_kept;
 
@@ -234,6 +235,7 @@ module madanga_core (
         .lms_load     (lms_load),
         .y            (lms_y),
         .quiet        (lms_quiet),
+        .busy         (lms_busy),
         .pass_cycles  (pass_cycles),
         .weights_kept (weights_kept),
         .host_req     (host_req[7:1]),
@@ -331,6 +333,7 @@ module madanga_core (
         .bank_active    (bank_active),
         .out_quiet      (out_quiet),
         .lms_quiet      (lms_quiet),
+        .lms_busy       (lms_busy),
         .overload       (overload),
         .weights_kept   (weights_kept),
         .pass_cycles    (pass_cycles),

@@ -23,6 +23,7 @@ module reg_file (
     input  logic        bank_active,
     input  logic        out_quiet,
     input  logic        lms_quiet,
+    input  logic        lms_busy,
     input  logic        overload,
     input  logic        weights_kept,
     input  logic [10:0] pass_cycles,
@@ -207,7 +208,7 @@ module reg_file (
                     ADDR_CTRL:            reg_rdata <= {29'd0, ctrl_adapt_en, ctrl_lms_en, ctrl_anc_en};
                     ADDR_STATUS:          reg_rdata <= {23'd0, overload, mbist_active, weights_kept,
                                                         mem_ready, mem_busy, bank_pending,
-                                                        bank_active, lms_run, anc_run};
+                                                        bank_active, lms_running, anc_run};
                     ADDR_BANK_SELECT:     reg_rdata <= {31'd0, bank_select};
                     ADDR_MU:              reg_rdata <= {16'd0, mu};
                     ADDR_IRQ_STATUS:      reg_rdata <= {27'd0, irq_status};
@@ -289,10 +290,14 @@ module reg_file (
     // Engine run control
     logic anc_next;
     logic lms_wanted;
+    logic lms_running;
 
     assign anc_enable   = ctrl_anc_en & !mbist_stop;
     assign lms_wanted   = ctrl_lms_en & ctrl_anc_en & !mbist_stop;
     assign engines_idle = !anc_run & !lms_run & !mem_busy;
+    // LMS_RUNNING: the run flag, and after it clears at a frame boundary, the pass that began
+    // before that boundary until the engine's phase counter is idle again
+    assign lms_running  = lms_run | lms_busy;
 
     always_comb begin
         anc_next = anc_run;
