@@ -30,7 +30,8 @@ PLACE_INPUTS     = $(PROJECT)/flow/config.mk $(PROJECT)/flow/post_resize.tcl $(P
                    $(PROJECT)/flow/post_global_place.tcl $(PROJECT)/flow/scan_stitch.tcl \
                    $(PROJECT)/flow/checks.tcl
 CTS_INPUTS       = $(PROJECT)/flow/cts.mk $(PROJECT)/flow/clock_trunk.tcl $(PROJECT)/flow/post_cts.tcl \
-                   $(PROJECT)/flow/repair_modes.tcl
+                   $(PROJECT)/flow/repair_modes.tcl $(PROJECT)/sdc/madanga_shift.sdc \
+                   $(PROJECT)/sdc/madanga_capture.sdc $(PROJECT)/sdc/madanga_bist.sdc
 GRT_INPUTS       = $(PROJECT)/flow/route.mk $(PROJECT)/flow/pre_global_route.tcl $(PROJECT)/flow/sram_antennas.tcl \
                    $(PROJECT)/flow/post_global_route.tcl $(PROJECT)/flow/limit_violations.tcl
 ROUTE_INPUTS     = $(PROJECT)/flow/route.mk $(PROJECT)/flow/pre_route.tcl

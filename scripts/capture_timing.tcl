@@ -1,4 +1,4 @@
-# Scan capture setup and hold at the slow and fast corners (OpenROAD)
+# Scan capture setup and hold at the slow and fast corners, all paths and scan_en's (OpenROAD)
 #
 # CAPTURE_ODB names a placed or routed database. CAPTURE_SPEF may name a folder of CORNER.spef
 # files (sign-off leaves them in build/signoff/madanga/parasitics), else wires are estimated
@@ -91,6 +91,30 @@ if {[catch {
                 incr failures
             }
             puts [format "capture_%s_slack_%s_ns %.3f limit 0 %s (%s, endpoint %s)" \
+                $check $corner $slack [expr {$ok ? "PASS" : "FAIL"}] \
+                [dict get $corner_names $corner] $endpoint]
+        }
+    }
+
+    # scan_en alone, at the scan flops and clock gates
+    foreach corner {slow fast} {
+        foreach {check delay} {setup max hold min} {
+            set paths [find_timing_paths -from [get_ports scan_en] -path_delay $delay -corner $corner \
+                -group_path_count 1 -sort_by_slack]
+            if {[llength $paths] == 0} {
+                error "no scan_en $check paths at the $corner corner"
+            }
+            set worst [lindex $paths 0]
+            set slack [get_property $worst slack]
+            if {![string is double -strict $slack]} {
+                error "no scan_en $check slack at the $corner corner"
+            }
+            set endpoint [get_full_name [get_property $worst endpoint]]
+            set ok [expr {$slack >= 0.0}]
+            if {!$ok} {
+                incr failures
+            }
+            puts [format "capture_scan_en_%s_slack_%s_ns %.3f limit 0 %s (%s, endpoint %s)" \
                 $check $corner $slack [expr {$ok ? "PASS" : "FAIL"}] \
                 [dict get $corner_names $corner] $endpoint]
         }

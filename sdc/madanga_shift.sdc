@@ -31,8 +31,10 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Mode
-# scan_en is high through the whole shift.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is high through the whole shift. The capture file times it as a tester input instead.
+if {![info exists scan_enable_timed]} {
+    set_case_analysis 1 [get_ports scan_en]
+}
 # test_mode is the TAP's SCAN_MODE enable, high in scan. It also holds BIST_EN low.
 set_case_analysis 1 [register_output u_core.u_tap.test_mode*]
 
