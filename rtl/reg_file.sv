@@ -77,6 +77,7 @@ module reg_file (
     logic       bank_active_last;
     logic       overload_last;
     logic       mbist_done_last;
+    logic       lms_running;
 
     // Register writes
     // The address is decoded into registered strobes and the write lands one cycle after reg_wr,
@@ -290,7 +291,6 @@ module reg_file (
     // Engine run control
     logic anc_next;
     logic lms_wanted;
-    logic lms_running;
 
     assign anc_enable   = ctrl_anc_en & !mbist_stop;
     assign lms_wanted   = ctrl_lms_en & ctrl_anc_en & !mbist_stop;
