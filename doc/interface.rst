@@ -91,8 +91,10 @@ the second or third CLK edge after ``rst_n`` rises, with ``frame_cnt`` 0 in the 
 after, and every other CLK-domain register leaves it one edge later through its unit's own
 release register.
 While ``rst_n`` is low no SPI transfer is accepted and MISO is not driven.
-If ``spi_cs_n`` is low while ``rst_n`` is low, the rest of that frame is ignored after the
-release: the SPI accepts frames again only after ``spi_cs_n`` has been high for at least 50 ns.
+After the release a frame is accepted at once if ``spi_cs_n`` was high through the reset, and
+otherwise once it has been high for at least 50 ns.
+Time high during the reset counts toward the 50 ns, and the rest of a frame that was open while
+``rst_n`` was low is ignored.
 A write frame whose 40th bit had not arrived when ``rst_n`` fell is lost; one that had completed
 is either applied before the reset or lost, and the order is free.
 ``trst_n`` alone does not disturb the audio path, and ``rst_n`` alone does not disturb a JTAG
@@ -129,8 +131,8 @@ A write takes effect 5 to 6 CLK cycles after the 40th bit has been captured.
 Because no SCLK edge follows the end of a frame, a write leaves its data in a holding register
 that ``spi_cs_n`` does not clear and flips a request that CLK synchronizes, so back-to-back
 write frames at the full SCLK rate are all applied, in order.
-For a read, the register's value is taken in CLK about 5 CLK cycles after edge 7 and returned
-through the turnaround byte.
+For a read, the register's value is taken at the fourth or fifth CLK edge after edge 7 and
+returned through the turnaround byte.
 MISO is 0 during the address and turnaround bytes and during write frames.
 A frame that ends early is ignored; a read frame cut after edge 7 has no side effect.
 Extra bits after a complete frame are ignored, and MISO is 0 for them.
@@ -209,13 +211,13 @@ Bits not named read 0.
      - MEM_RDATA_HI
      - R
      - 0
-     - read data bits 47:32 in bits 15:0
+     - read data bits 47:32 in bits 15:0, 0 after a read of a 32-bit memory
    * - 0x10
      - LMS_PASS_CYCLES
      - R
      - 0
      - bits 10:0, cycles of the last FxLMS pass, from the FIR's valid to the last weight write,
-       both counted
+       both counted, and the same count when phase U writes nothing
    * - 0x11
      - FB_LATENCY
      - R
@@ -235,11 +237,19 @@ Bits not named read 0.
      - Meaning
    * - 0
      - ANC_RUNNING
-     - the biquad engine and output stage run; it stays set after ``amp_clk`` has stopped
-       while the FxLMS engine finishes its own ramp
+     - the biquad engine, the FIR and the output stage run. With ANC_EN clear, they stop at the
+       first frame boundary at which the output has muted and the FxLMS engine was already
+       stopped before that boundary, so the bit stays set after ``amp_clk`` has stopped while
+       the FxLMS engine finishes its own ramp.
    * - 1
      - LMS_RUNNING
-     - the FxLMS engine runs
+     - the FxLMS engine runs or finishes its last pass. The bit is set from the frame boundary
+       at which the engine starts. The engine stops at the first frame boundary at which gl is 0
+       and it is not asked to run (specification, section "FxLMS engine"), and the pass that
+       began at the FIR valid just before that boundary runs to its end, with its last writes in
+       cycle 787 of the phase counter. A STATUS read whose value is taken at cycle 788 or later
+       after that FIR valid (``frame_cnt`` = 779 of the next frame) reads 0. The start clear
+       keeps the phase counter busy too, while the bit is set anyway then.
    * - 2
      - BANK_ACTIVE
      - the coefficient bank in use
@@ -257,8 +267,8 @@ Bits not named read 0.
      - weights were written by the host or kept by a pass since the last reset or MBIST
    * - 7
      - MBIST_ACTIVE
-     - MBIST has started: host accesses are refused, and the memories are MBIST's once
-       ANC_RUNNING and LMS_RUNNING are clear
+     - an MBIST run is under way, from the start until the cycle after DONE rises. Host accesses
+       are refused, and the memories are MBIST's once ANC_RUNNING and LMS_RUNNING are clear.
    * - 8
      - OVERLOAD
      - the modulator's overload count is not zero (specification, section "Delta-sigma
@@ -276,6 +286,10 @@ Posting sets MEM_BUSY and clears MEM_READY; completion clears MEM_BUSY, sets MEM
 read sets MEM_READY.
 The access is performed in the first cycle in which the engine leaves that memory free, and every
 sample has such slots, so an access completes within 1,440 cycles even during full adaptation.
+The table gives the free cycles of the FxLMS memories by the engine's phase counter, counted from
+the FIR valid of a pass as cycle 0 (specification, section "FxLMS engine", table "One pass").
+A host access is taken in a free cycle of the counter and passes the same bus registers as the
+engine's requests, so it reaches the SRAM two cycles later, or one cycle later for the model.
 
 .. list-table::
    :header-rows: 1
@@ -291,15 +305,16 @@ sample has such slots, so an access completes within 1,440 cycles even during fu
    * - 1
      - ``u_lms.u_smodel_ram``
      - 256 x 32
-     - outside phase S and the two cycles before it
+     - outside cycles 261 to 516 of a pass (the model reads for phase S)
    * - 2, 4, 6
      - ``u_lms.u_lane_N.u_weight_ram`` (N = 0, 1, 2)
      - 256 x 32
-     - outside phase F, outside phase U plus four cycles, and outside the start clear
+     - outside cycles 7 to 262 (phase F) and 528 to 787 (phase U and the last writes) of a pass,
+       and outside the start clear
    * - 3, 5, 7
      - ``u_lms.u_lane_N.u_hist_ram``
      - 256 x 48
-     - outside the history move, F, S, U and the start clear
+     - outside cycles 1 to 787 of a pass and outside the start clear
 
 A posted access is refused, and MEM_REFUSED is set, in these cases, and the order against the
 engine is then free of effect: a MEM_CMD while MEM_BUSY is set; a write to the coefficient bank
@@ -320,6 +335,8 @@ Writing BANK_SELECT with a bank other than BANK_ACTIVE sets BANK_PENDING, whethe
 runs.
 At the next CIC sample the biquad engine switches, BANK_ACTIVE follows, BANK_PENDING clears and
 BANK_SWITCHED is set.
+A BANK_SELECT write that takes effect in the cycle of a CIC valid switches at that sample or at
+the next, and which of the two is free.
 A BANK_SELECT write while BANK_PENDING is set, or while a posted access to MEMORY 0 waits, is
 ignored and sets MEM_REFUSED, so a write to the idle bank can never land after the switch.
 The intended use is: write the idle bank, then switch.
@@ -359,6 +376,10 @@ be low outside production test.
 Setting the MBIST enable starts memory BIST once: the engines stop at their boundaries (with the
 ramps above), host accesses are refused, and March C- runs on each SRAM in turn at speed through
 its BIST port.
+Once started, a run goes on to DONE whatever the MBIST enable does, and only ``rst_n`` ends it
+early.
+It takes about 20,490 CLK cycles (148 us) after the engines have stopped, because March C- makes
+ten operations per word, one per cycle, on the 256 words of each of the eight memories.
 The MBIST data register captures DONE and FAIL, which stay until the next start or ``rst_n``.
 When MBIST ends, the engines start again as CTRL asks, and every SRAM then holds March patterns,
 so the host should clear CTRL before MBIST and reload the coefficients and the model after it.

@@ -186,6 +186,8 @@ Section i uses the words 5i to 5i + 4 of its bank in the order b0, b1, b2, a1, a
 bits 23:0 of its word (bits 31:24 are ignored).
 A bank switch that the host requests takes effect at the first CIC ``valid`` after the request,
 so a sample never mixes two banks.
+A BANK_SELECT write that takes effect in the cycle of a CIC ``valid`` switches at that sample or
+at the next, and which of the two is free.
 The section states are kept across a bank switch.
 States start at zero when the engine starts.
 A sample still in flight when the engine stops gives no result, and the chain outputs go to 0.
@@ -201,7 +203,8 @@ Its coefficients h are fixed, symmetric (h[31 - i] = h[i]) and sum to 32,768:
    h[0..15] = -11, 26, 78, 135, 154, 72, -153, -484,
               -781, -823, -386, 641, 2176, 3925, 5460, 6355
 
-The response is flat to within 0.12 dB up to 20 kHz and 59 dB down above 60 kHz.
+The response is flat to within 0.12 dB up to 20 kHz, at least 51.8 dB down above 60 kHz and
+58.6 dB down above 68 kHz.
 Output m of a channel is formed after CIC sample 4m + 3:
 
 .. code-block:: text
@@ -254,37 +257,56 @@ the next lane (lane 2's drops out), and lane 0 takes ``{ref_r[m], 24'b0}``.
 The new x' of lane 0 is written with the bit mask after phase S.
 Lane N's weight for reference r and delay 128N + t lies at address 128r + t of its weight bank.
 
-.. list-table:: One pass
+.. list-table:: One pass, in cycles of the phase counter after the FIR valid (cycle 0)
    :header-rows: 1
 
    * - Phase
      - Lanes
      - Work per lane
      - Cycles
+     - Length
    * - history move
      - all
      - one read and one write of both references
+     - 1 to 6
      - 6
    * - F, adaptive filter
      - all
      - y partial = sum of w x over 256 entries
+     - 7 to 262
      - 256
    * - S, secondary-path filter
      - 0 and 1
      - x' partials over 128 taps of each reference
+     - 263 to 518
      - 256
+   * - x' sums
+     - 0 and 1
+     - the S sums drain, and the two new x' are rounded and written to lane 0
+     - 519 to 527
+     - 9
    * - U, weight update
      - all
      - w = w - g x' over 256 entries
+     - 528 to 783
      - 256
-   * - pipeline fill, x' sums and writes
+   * - last writes
      - all
-     -
-     - about 16
+     - the last four updated weights reach port B
+     - 784 to 787
+     - 4
    * - Pass (budget 1,440)
      -
      -
+     - 0 to 789
      - 790 (LMS_PASS_CYCLES)
+
+Every SRAM request leaves the phase counter through the controller's bus register and then the
+lane's own, so it reaches its bank two cycles after the cycle in the table.
+The last weight write therefore reaches port B in cycle 789, and LMS_PASS_CYCLES counts the
+cycles 0 to 789.
+The model SRAM has only the controller's register in its path, and its reads are issued in cycles
+261 to 516, two cycles ahead of phase S.
 
 The 256-tap model needs x delayed by 0 to 255, which only lanes 0 and 1 hold, so lane 2 idles
 in phase S.
@@ -295,29 +317,45 @@ behind the read, so the two ports never meet on one address.
 
 A pass starts at the FIR's ``valid`` for frame m, which comes 11 cycles after the last CIC
 sample of the frame (``frame_cnt`` = 1,431), and runs on into frame m + 1.
+A pass takes MU as it stands in the cycle of its FIR valid.
 The engine counts its circular pointer p from the ``lms_load`` pulses, which relies on that
 ``valid`` arriving before ``frame_cnt`` = 339 of frame m + 1.
 Its y is loaded into the adaptive output register at ``frame_cnt`` = 339 of frame m + 2, and
 output-stage samples 4(m + 2) to 4(m + 2) + 3 add it.
-Phase U writes only when LMS_EN and ADAPT_EN are both set in the frame in which the pass runs
-(frame m + 1 for pass m), so the weights also freeze while gl ramps down.
+The engine is asked to run in a frame when LMS_EN and ANC_EN are set and no MBIST waits at the
+boundary that begins it.
+Phase U writes only when ADAPT_EN is set and the engine is asked to run in the frame in which
+the pass runs (frame m + 1 for pass m), so the weights also freeze while gl ramps down.
 
 When the engine starts, it first clears both fields of every history entry in all lanes, and
 the weights as well unless the host has written a weight or the engine has run a pass since the
 last reset or MBIST (the status bit WEIGHTS_KEPT).
 Random or stale banks after power-up or MBIST would otherwise play full-scale noise.
-The clear takes 256 cycles in the frame in which the engine starts, and the first pass is the
+The clear takes 256 cycles in the frame in which the engine starts, at ``frame_cnt`` = 3 to 258
+(2 to 257 if the engine's clock gate is already open at the boundary), and the first pass is the
 one whose FIR valid comes after the clear (pass F0 when ANC and LMS start together, and pass
-Fs - 1 when LMS starts in frame Fs while ANC already runs).
+Fs when LMS starts in frame Fs while ANC already runs).
 
 The adaptive output is scaled by a ramp gain gl (0 to 64): the output register takes
 ``(y[m] * gl) >>> 6``.
 gl is 0 when the engine starts.
 The register loads only in frames that follow a pass, the first at ``frame_cnt`` = 339 of frame
 F0 + 2.
-At each load gl first steps by one (toward 64 while LMS_EN is set, toward 0 after it is cleared),
-and the register then takes ``(y[m] * gl) >>> 6`` with the new gl, so pass F0 plays with gl = 1.
-The engine stops, and its clock gates close, at the first pass boundary at which gl is 0.
+At each load gl first steps by one, toward 64 in a frame in which the engine is asked to run and
+toward 0 otherwise, and the register then takes ``(y[m] * gl) >>> 6`` with the new gl, so pass
+F0 plays with gl = 1.
+
+The engine stops at the first frame boundary at which gl is 0 and it is not asked to run.
+The pass that began at ``frame_cnt`` = 1,431 just before that boundary runs to its end, and the
+clock gates close after it.
+A request seen at that boundary keeps the engine running with its history.
+For example, with CTRL = 0x7 for 64 frames and then CTRL = 0x5, gl reaches 0 at the load at
+``frame_cnt`` = 339 of some frame m, and the engine stops at ``frame_cnt`` = 1,439 of m.
+Pass m still runs to its end in frame m + 1 and leaves its history move and new reference in the
+history banks, but it writes no weight and its y never plays.
+If CTRL = 0x7 is written again within frame m, the engine keeps running at that boundary with its
+history, and gl ramps up from 0 at the next load.
+Written a frame later, it starts again with the start clear.
 
 Output stage
 ~~~~~~~~~~~~
@@ -346,15 +384,28 @@ The new value applies from bit slot 2, so slots 0 and 1 of the starting frame us
 The modulator's numbers, its clamps and its overload recovery are given in the section
 "Delta-sigma modulator".
 
-When ga reaches 0 at an interpolator load after ANC_EN has been cleared, the modulator is reset
-at that load, and ``amp_clk`` and ``amp_dat`` are held low from bit slot 2 of that sample on, so
-the amplifier sees a stopped clock and mutes.
-When ANC starts, ``amp_clk`` runs from the first bit slot of the starting frame, the modulator
-starts from its reset state, and ga ramps up from 0.
+Every rise of ``amp_clk`` takes the bit launched at ``bit_phase`` = 7 of the slot that the rise
+ends.
+When ANC starts, the modulator starts from its reset state, its first bit leaves in slot 0 of the
+starting frame, and ``amp_clk`` first rises at the end of that slot, the edge that takes it.
+ga then ramps up from 0.
+For example, with CTRL = 0x1 taken at a frame boundary, ``amp_dat`` is launched with the first
+bit (1) at ``frame_cnt`` = 7, and ``amp_clk`` first rises at the edge that ends ``frame_cnt`` = 44.
+
+When ga reaches 0 at an interpolator load after ANC_EN has been cleared, the modulator stops at
+that load and its overload count clears.
+``amp_dat`` is held low from bit slot 2 of that sample on, and ``amp_clk`` after the high phase
+that begins slot 2 and takes slot 1's bit, so the amplifier sees a stopped clock and mutes.
+In cycles, ``amp_clk`` is high through ``bit_phase`` 0 to 21 of slot 2 and stays low after that,
+and ``amp_dat`` is launched low at ``bit_phase`` = 7 of slot 2.
+
 If ANC_EN is set again after the output has muted but before the engines have stopped (the
 FxLMS engine can hold them during its own ramp), the stage restarts at the next frame boundary as
-at a start: ``amp_clk`` runs from slot 0, the modulator starts from its reset state, the first
-end point is 0 and ga ramps up from 0.
+at a start: the modulator starts from its reset state, ``amp_clk`` first rises at the end of
+slot 0, the first end point is 0 and ga ramps up from 0.
+The biquad, FIR and DC-blocker states are kept.
+ANC_EN seen at the boundary at which the engines would stop keeps them running, and the output
+stage restarts there.
 
 The latency register FB_LATENCY holds the number of cycles from the feedback CIC's ``valid`` to
 the cycle in which the output-stage input register first holds the new v[k].
@@ -473,7 +524,7 @@ The modulator is in this state in slot 0 of the frame in which ANC starts.
    * - Figure
      - Value
    * - MSA, DC of either sign, stable for 2\ :sup:`20` slots
-     - 0.60 of the level (0.605 fails)
+     - 0.60 of the level (0.61 fails)
    * - full scale
      - 0.421 of the level, 3.1 dB below the MSA
    * - ones density at full-scale DC
@@ -515,8 +566,11 @@ engine never starts or stops inside a pass or a sample.
 ANC_EN starts the biquad engine, the FIR, the DC blockers and the output stage, and clears their
 states.
 LMS_EN starts the FxLMS engine when ANC runs.
-With ANC_EN clear the chip is idle: only the CICs, the SPI and the TAP run, and the engines'
-clock gates are closed.
+With ANC_EN clear, the biquad engine, the FIR and the output stage stop at the first frame
+boundary at which the output has muted and the FxLMS engine was already stopped before that
+boundary.
+The chip is then idle: only the CICs, the SPI and the TAP run, and the engines' clock gates are
+closed.
 
 Test and reset
 --------------
