@@ -131,11 +131,18 @@ The runs are listed in ``design.json`` (bench entry) and are selected with ``+te
    * - ``modes``
      - 4
      - host writes to stopped weight and history banks read back and set WEIGHTS_KEPT.
-       ANC starts at a frame boundary with ``amp_clk`` from slot 0 and reaches full gain.
+       ANC starts at a frame boundary, ``amp_clk`` first rises at the end of slot 0, and the
+       output reaches full gain.
        LMS starts and stops mid-pass, keeps the host's weights and ramps down before it stops.
        ANC off ramps the output to zero over about 512 slots before ``amp_clk`` stops, and idle
        is left over SPI.
        After ``rst_n`` a start clears the weights.
+       When LMS_EN is cleared in the frame F0 in which both engines start, LMS_RUNNING stays set
+       while pass F0 runs on into frame F0 + 1 (reads at ``frame_cnt`` 300 and 600).
+       Polling then shows it clear once the pass has ended: no read taken after the end that
+       LMS_PASS_CYCLES gives may see it set, and none taken more than eight cycles before that
+       end may see it clear.
+       It stays clear in frame F0 + 2.
    * - ``spi``
      - 5
      - reset values of all 128 addresses, access types, unmapped addresses, interrupt status,
@@ -177,6 +184,43 @@ and ``bench_max_lms_pass_cycles`` (at most 1,440).
 Note that these ten runs drive the microphones open-loop.
 The error microphone does not hear the chip's own output there, so the workload run checks the
 adaptation arithmetic bit for bit but shows no cancelling loop.
+
+Power workloads
+~~~~~~~~~~~~~~~
+
+Sign-off's power check runs the ``workload`` run, and the power ratios of
+``scripts/power_ratio.py`` take two more sign-off power runs on ``fixed`` and ``idle``.
+Each of these three runs prints the window in which its workload runs as
+``FIGURE power_window_start_ns`` and ``FIGURE power_window_end_ns``, and
+``signoff/madanga.toml`` gives these figures to the power check as ``from_ns`` and ``to_ns``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Window start
+     - Window end
+     - RTL run (ns)
+   * - ``workload``
+     - frame F0 (180), where both engines start
+     - frame F1 (600), where adaptation stops
+     - 1,875,215.565 to 6,250,338.765
+   * - ``fixed``
+     - frame F0 (70), where ANC starts
+     - the end of the run
+     - 729,349.965 to 1,151,258.547
+   * - ``idle``
+     - the CLK-domain reset release (cycle 0)
+     - the end of the run
+     - 162.765 to 321,511.513
+
+A frame is taken from the clock edge that begins its first cycle, and the end of a run is the
+edge that begins the cycle in which the test ends, just before ``BENCH PASS``.
+The bench computes each time from its cycle count and the clock period rather than reading the
+simulation time, so an RTL run and a gate-level run of the same bench give the same window.
+Note that the simulator rounds each half period of ``clk`` to the 1 ps precision (3.617 ns for
+7.2338 ns), so rising edge k, counted from 1, comes at (2k - 1) x 3.617 ns.
+A window computed from k x 7.2338 ns would start about 50 ns early in the workload run.
 
 Runs outside the gate-level simulation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

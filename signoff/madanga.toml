@@ -145,11 +145,15 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "scan lockup latches (sg13g2_dllrq_1, RESET_B tied high) that the flow puts on every chain link between two clock gates' trees; each is transparent while its launching clock is low and feeds only a scan flop's SCD"
 
-# Power on the sustained workload of the testbench. The core supply enters only through the five
-# VDD and five VSS pads, and sign-off feeds a net with pads at its pad pins, so no other feed
-# points are listed.
+# Power on the sustained workload of the testbench, over the window in which that workload runs.
+# Each power run prints the window's edges: the full load from its first engine frame to the
+# frame at which adaptation stops, fixed filters from their first frame to the end, and idle from
+# the end of the reset to the end. The core supply enters only through the five VDD and five VSS
+# pads, and sign-off feeds a net with pads at its pad pins, so no other feed points are listed.
 [power]
 workload = "$workload"
+from_ns = "power_window_start_ns"
+to_ns = "power_window_end_ns"
 
 # Crossings. Every synchronizer is an rtl/sync_2ff.sv instance, and every multi-bit crossing is
 # held data taken once after a synchronized toggle.

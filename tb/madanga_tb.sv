@@ -58,6 +58,7 @@ module madanga_tb;
     localparam int FRAME      = 1440;
     localparam int SAMPLE     = 360;
     localparam int SLOT       = 45;
+    localparam int FIR_VALID  = 1431;
     localparam int MAX_FRAMES = 640;
     localparam int MAX_SLOTS  = 32 * MAX_FRAMES;
     localparam int MAX_BITS   = 16384;
@@ -233,6 +234,18 @@ module madanga_tb;
     function automatic longint cycle_of(realtime moment);
         return longint'($floor((moment - release_time) / period_ns));
     endfunction
+
+    // Power window edges in ns. Each clock half period is rounded to the 1 ps precision, so edge k
+    // comes at 2k - 1 rounded half periods, 0.2 ps a cycle later than k x period_ns at 7.2338 ns.
+    function automatic real cycle_start_ns(longint cycle);
+        real half_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+        return (2 * (release_edge + cycle) - 1) * half_ns;
+    endfunction
+
+    task automatic power_window(input longint from_cycle, input longint to_cycle);
+        $display("FIGURE power_window_start_ns %.3f", cycle_start_ns(from_cycle));
+        $display("FIGURE power_window_end_ns %.3f", cycle_start_ns(to_cycle));
+    endtask
 
     task automatic wait_cycle(input longint target);
         if (!timed)
@@ -745,6 +758,7 @@ module madanga_tb;
         // Adaptation off from frame F1, so the weights hold the result of pass F1 - 2
         write_ctrl_for_frame(case_ctrl & ~(1 << ADAPT_EN), adapt_off_frame, "adaptation off");
         wait_cycle(adapt_off_frame * FRAME);
+        power_window(longint'(first_frame) * FRAME, longint'(adapt_off_frame) * FRAME);
         lanes_read = 0;
         for (int lane = 0; lane < 3; lane++)
             foreach (weight_words[index]) begin
@@ -778,6 +792,7 @@ module madanga_tb;
             fail($sformatf("STATUS 0x%03h: ANC_RUNNING alone expected", status));
         check_amp_case();
         read_figures(1'b0);
+        power_window(longint'(first_frame) * FRAME, cycle_now());
     endtask
 
     // Full-scale input with bounded density and no overload
@@ -1052,6 +1067,11 @@ module madanga_tb;
         int lms_start;
         int lms_stop;
         int ones;
+        int pass_reads [2] = '{300, 600};
+        longint last_set;
+        longint first_clear;
+        longint pass_start;
+        logic [31:0] value;
 
         mic_mode = MIC_DC;
         trst_hold();
@@ -1136,6 +1156,49 @@ module madanga_tb;
         expect_pass_cycles("start after rst_n");
         status_expect_bit(WEIGHTS_KEPT, 1'b1, "after a pass");
         note("weights cleared at a start after rst_n, LMS_PASS_CYCLES renewed, WEIGHTS_KEPT set by the pass");
+
+        // LMS_EN cleared in the start frame F0. gl is still 0 at the end of F0, so the run flag
+        // drops at that boundary, while pass F0 runs on from the FIR valid into frame F0 + 1.
+        mic_mode = MIC_NOISE;
+        reset_chip(RST_MIN_NS);
+        load_loop_model();
+        reg_write(MU, 32'h0100);
+        start_anc(7, frame, "LMS_EN cleared in the start frame");
+        timed_write(CTRL, 5, longint'(frame) * FRAME + 1000, longint'(frame) * FRAME + 300,
+                    longint'(frame) * FRAME + 1300, "LMS_EN off");
+
+        foreach (pass_reads[index]) begin
+            wait_cycle(longint'(frame + 1) * FRAME + pass_reads[index]);
+            status_read(status);
+            if (status[2:0] !== 3'b011)
+                fail($sformatf("pass F0 after LMS_EN off: STATUS 0x%03h at frame_cnt %0d of F0 + 1, 0x003 expected in bits 2:0",
+                               status, read_taken_cycle - longint'(frame + 1) * FRAME));
+        end
+
+        // Poll until the pass ends. The bit clears two cycles before the last weight write that
+        // LMS_PASS_CYCLES counts, and a read takes STATUS four or five edges after its SCLK edge 7,
+        // so a read taken up to eight cycles before the end of the pass may already see it clear.
+        do begin
+            last_set = read_taken_cycle;
+            status_read(status);
+            if (cycle_now() > longint'(frame + 2) * FRAME + 600)
+                fail($sformatf("LMS_RUNNING still set in frame F0 + 2 with LMS_EN clear (STATUS 0x%03h)", status));
+        end while (status[LMS_RUNNING]);
+        first_clear = read_taken_cycle;
+        if (!status[ANC_RUNNING])
+            fail($sformatf("STATUS 0x%03h after pass F0: ANC_RUNNING expected", status));
+        reg_read(LMS_PASS_CYCLES, value);
+        if (value < 768 || value > FRAME)
+            fail($sformatf("pass F0: LMS_PASS_CYCLES %0d, outside 768 to 1440", value));
+        pass_start = longint'(frame) * FRAME + FIR_VALID;
+        if (last_set > pass_start + value || first_clear < pass_start + value - 8)
+            fail($sformatf("LMS_RUNNING read set at cycle %0d and clear at cycle %0d of a pass of %0d cycles",
+                           last_set - pass_start, first_clear - pass_start, value));
+        note($sformatf("LMS_RUNNING set through pass F0 of %0d cycles, read set at cycle %0d and clear at cycle %0d",
+                       value, last_set - pass_start, first_clear - pass_start));
+
+        wait_cycle(longint'(frame + 2) * FRAME + 300);
+        status_expect_bit(LMS_RUNNING, 1'b0, "frame F0 + 2 with LMS_EN clear");
     endtask
 
     // ANC off, capture and SPI alive, TAP in reset
@@ -1155,6 +1218,7 @@ module madanga_tb;
                 fail("irq high in idle");
         end
         note("30 frames of register traffic with the amplifier stopped");
+        power_window(0, cycle_now());
     endtask
 
     // Register map seen over SPI
