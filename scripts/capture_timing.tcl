@@ -71,52 +71,37 @@ if {[catch {
     }
     puts "info  [file tail $::env(CAPTURE_ODB)], $parasitics wires, [expr {$built ? {propagated} : {ideal}}] clocks"
 
-    # Worst setup and hold at each corner
-    set failures 0
-    foreach corner {slow fast} {
-        foreach {check delay} {setup max hold min} {
-            set paths [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1 \
-                -sort_by_slack]
-            if {[llength $paths] == 0} {
-                error "no $check paths at the $corner corner"
-            }
-            set worst [lindex $paths 0]
-            set slack [get_property $worst slack]
-            if {![string is double -strict $slack]} {
-                error "no $check slack at the $corner corner"
-            }
-            set endpoint [get_full_name [get_property $worst endpoint]]
-            set ok [expr {$slack >= 0.0}]
-            if {!$ok} {
-                incr failures
-            }
-            puts [format "capture_%s_slack_%s_ns %.3f limit 0 %s (%s, endpoint %s)" \
-                $check $corner $slack [expr {$ok ? "PASS" : "FAIL"}] \
-                [dict get $corner_names $corner] $endpoint]
-        }
+    # Worst setup and hold at each corner, over all paths and from scan_en alone
+    set scan_enable [get_ports -quiet scan_en]
+    if {$scan_enable eq ""} {
+        error "no port scan_en"
     }
-
-    # scan_en alone, at the scan flops and clock gates
-    foreach corner {slow fast} {
-        foreach {check delay} {setup max hold min} {
-            set paths [find_timing_paths -from [get_ports scan_en] -path_delay $delay -corner $corner \
-                -group_path_count 1 -sort_by_slack]
-            if {[llength $paths] == 0} {
-                error "no scan_en $check paths at the $corner corner"
+    set failures 0
+    foreach {label from} [list capture {} capture_scan_en $scan_enable] {
+        foreach corner {slow fast} {
+            foreach {check delay} {setup max hold min} {
+                set options [list -path_delay $delay -corner $corner -group_path_count 1 -sort_by_slack]
+                if {$from ne ""} {
+                    lappend options -from $from
+                }
+                set paths [find_timing_paths {*}$options]
+                if {[llength $paths] == 0} {
+                    error "no $label $check paths at the $corner corner"
+                }
+                set worst [lindex $paths 0]
+                set slack [get_property $worst slack]
+                if {![string is double -strict $slack]} {
+                    error "no $label $check slack at the $corner corner"
+                }
+                set endpoint [get_full_name [get_property $worst endpoint]]
+                set ok [expr {$slack >= 0.0}]
+                if {!$ok} {
+                    incr failures
+                }
+                puts [format "%s_%s_slack_%s_ns %.3f limit 0 %s (%s, endpoint %s)" \
+                    $label $check $corner $slack [expr {$ok ? "PASS" : "FAIL"}] \
+                    [dict get $corner_names $corner] $endpoint]
             }
-            set worst [lindex $paths 0]
-            set slack [get_property $worst slack]
-            if {![string is double -strict $slack]} {
-                error "no scan_en $check slack at the $corner corner"
-            }
-            set endpoint [get_full_name [get_property $worst endpoint]]
-            set ok [expr {$slack >= 0.0}]
-            if {!$ok} {
-                incr failures
-            }
-            puts [format "capture_scan_en_%s_slack_%s_ns %.3f limit 0 %s (%s, endpoint %s)" \
-                $check $corner $slack [expr {$ok ? "PASS" : "FAIL"}] \
-                [dict get $corner_names $corner] $endpoint]
         }
     }
 } message]} {
