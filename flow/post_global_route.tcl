@@ -40,16 +40,19 @@ foreach net [limit_violation_nets [file join $::env(OBJECTS_DIR) grt_violators.r
         dict set split_nets [$net getName] $net
     }
 }
-# The changes go inside one incremental route, which takes every net that they touch. The
-# detailed placement at its start moves nothing on the legal placement; it readies the placer's
-# grid that insert_buffer -location legalizes on (OpenROAD stopped with a floating-point
-# exception in pointOffMacro without it).
-global_route -start_incremental
-detailed_placement
+# The swaps come ahead of the incremental route: swapped inside it, the cells crashed the
+# router's pin access at its end (signal 11 in FlexGCWorker, run flow_1039).
 dict for {name master} $drivers {
     utl::info FLW 958 "$name: $master drives a net over its slew or capacitance limit, now sg13g2_buf_8"
     replace_cell [get_cells [string map {\\ {}} $name]] sg13g2_buf_8
 }
+
+# The legalization and the new buffers go inside one incremental route, which takes every net
+# that they touch. The detailed placement at its start also readies the placer's grid that
+# insert_buffer -location legalizes on (OpenROAD stopped with a floating-point exception in
+# pointOffMacro without it).
+global_route -start_incremental
+detailed_placement
 
 # A net over its limit whose driver is no weaker buffer gets a sg13g2_buf_8 beside its loads
 # In flow_1827 the stage's report after this hook listed
