@@ -40,8 +40,6 @@ foreach net [limit_violation_nets [file join $::env(OBJECTS_DIR) grt_violators.r
         dict set split_nets [$net getName] $net
     }
 }
-# The swaps come ahead of the incremental route: swapped inside it, the cells crashed the
-# router's pin access at its end (signal 11 in FlexGCWorker, run flow_1039).
 dict for {name master} $drivers {
     utl::info FLW 958 "$name: $master drives a net over its slew or capacitance limit, now sg13g2_buf_8"
     replace_cell [get_cells [string map {\\ {}} $name]] sg13g2_buf_8
@@ -50,7 +48,12 @@ dict for {name master} $drivers {
 # The legalization and the new buffers go inside one incremental route, which takes every net
 # that they touch. The detailed placement at its start also readies the placer's grid that
 # insert_buffer -location legalizes on (OpenROAD stopped with a floating-point exception in
-# pointOffMacro without it).
+# pointOffMacro without it). The router keeps its pin access up to date as cells move, and its
+# threaded update of the moved cells' rows crashed (signal 11 under FlexPA::genInstRowPattern,
+# run flow_1039, with the swaps inside and ahead of the incremental route alike), so the route
+# runs on one thread.
+set threads [ord::thread_count]
+set_thread_count 1
 global_route -start_incremental
 detailed_placement
 
@@ -99,6 +102,7 @@ dict for {name net} $split_nets {
 detailed_placement
 global_route -end_incremental -congestion_report_file \
     $::env(REPORTS_DIR)/congestion_post_final_resize.rpt
+set_thread_count $threads
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -violators
 report_worst_slack -max -digits 3
