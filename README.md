@@ -67,8 +67,8 @@ Power figures include the SRAMs through the kit's Liberty views of the macros an
 
 ## State
 
-**RTL freeze:** the RTL is frozen at commit e7fdb60; `rtl/` has not changed since.
-From here on an RTL change needs a reason from a report, a review or a failing test.
+**RTL freeze:** the RTL was frozen at commit e7fdb60 and has changed once since, in commits 34d044c and 3645924: STATUS LMS_RUNNING now stays set until the FxLMS engine's last pass has ended (788 cycles after its FIR valid), where it used to clear at the frame boundary while that pass still ran. A check in the bench's `test_modes` fails on the RTL before the change (STATUS 0x001 at `frame_cnt` 352 of the next frame) and passes after it.
+An RTL change needs a reason from a report, a review or a failing test.
 
 Changed since flow_0737 (setup -0.037 ns, hold -0.113 ns), in commits 4044124 and 334998a, each with its reason, and run as flow_1331:
 
@@ -85,6 +85,13 @@ Changed after flow_1827, not yet through a full run:
 * At global route, a net over its limit whose driver is no such weaker buffer gets a `sg13g2_buf_8` beside its loads, and the swaps and these buffers go inside one incremental route (commits 3c918c9 and 81e8adb), for the electrical miss of signoff_1827. 3c918c9 alone stopped the global-route stage at the new buffers (run grt_2327, from flow_1827's tree stage), since ORFS sources the hook inside a procedure; 81e8adb looks the block up in the hook, and the hook then passed when sourced inside a procedure on flow_1827's global-route database, but the stage itself has not run again. `make` reruns the flow from the global-route stage.
 * The Liberty views of `make views` are written from the function constraints without their driving cell, which write_timing_model counted into every arc (commit 40b7412; on flow_1331's layout at the fast corner, clock-to-output 0.117 ns lower). `make views` ran with it on flow_1827's layout and wrote all 15 files of its manifest; doc/integration.rst and the power tables still quote flow_0737, and `make power` was not rerun.
 * A trial tree stage that balances the gates inside the units as groups and lifts the earliest leaves (commit 974b543) read a skew of 0.601 ns on placement estimates at global route against 0.723 ns; it has not been routed and is reverted in the commit after it, so the tree stage is that of flow_1331 and flow_1827.
+
+Changed after flow_1827 as well, none of it yet through a full run:
+
+* STATUS LMS_RUNNING through the last FxLMS pass (RTL, above).
+* Scan capture times `scan_en` as a tester input, 0 to 10 ns after the `clk` edge at the pin, in place of holding it low, so its setup before the capture pulse and its hold after each edge are checked at every scan flop and clock gate (commit 338fd4e); the hand-off copy of the capture SDC carries the same timing. `scripts/capture_timing.tcl` reports `scan_en`'s own worst setup and hold at both corners. On a placed database of 338fd4e with ideal clocks they read setup 24.185 and 27.441 ns and hold 1.561 and 0.641 ns (slow and fast, run capture_scan_en, estimate); with a scratch capture SDC whose `scan_en` delay is 45 ns the setup lines fail, as they must. The tree stage's hash now covers the shift, capture and BIST SDCs that its test-mode repair reads.
+* Power is taken over the window in which each workload runs (commit 87af668): the bench prints `FIGURE power_window_start_ns` and `power_window_end_ns`, and the power check takes them as `from_ns` and `to_ns` (full load from frame 180 to frame 600, fixed filters from frame 70 to the end, idle from the reset release to the end). Every power figure in this README was averaged from reset to the end of its run, 29% of which is idle in the full-load run and 63% in the fixed-filter run, so the full-load figure is low and the idle ratio high by about that share.
+* The global-route hook's incremental route runs on one thread (commits ffe80b9 and 523c10c). In run flow_1039, a clean `make gds` of 3645924, the stage crashed twice at `global_route -end_incremental` (signal 11 in the router's pin access, `FlexPA::genInstRowPattern`), once with the four buffer swaps inside the incremental route and once with them ahead of it.
 
 What is open, each in `signoff/pending` where sign-off or an own check reads it:
 
