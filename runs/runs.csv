@@ -33,4 +33,5 @@ flow_1835,2026-12-26 18:35,741a5f0 (branch grt-test-modes),whole sign-off of a c
 grt_split,2026-12-26 22:33,3c918c9 (post_global_route.tcl on flow_1827's global-route database),global route (scratch session),-0.684 (that session's estimate),not read,0.100,not read,not run,not read,"net5646 and net5718 (A_BIST_ADDR[7] and [1] of the model bank) get a sg13g2_buf_8 beside their loads: no pin over its limit apart from output pads on global-route parasitics, setup and hold unchanged; see flow_1827"
 grt_2327,2026-12-26 23:27,3c918c9,global route (scratch build from flow_1827's tree stage; 4 threads),not read,not read,not read,not read,not run,not read,"the stage stopped in the hook at the new buffers (can't read block: ORFS sources the hook inside a procedure); fixed in 81e8adb, whose hook passed sourced inside a procedure on flow_1827's global-route database; the stage has not run again"
 capture_scan_en,2026-12-27 10:50,338fd4e (scripts/capture_timing.tcl of f1cd262 on the placed database),placement (estimated wires; ideal clocks),not read,not read,not read,not read,not run,not read,"scan_en timed in the capture set: setup 24.185 / 27.441 ns and hold 1.561 / 0.641 ns (slow / fast); a scratch capture SDC with 45 ns of scan_en input delay fails the scan_en setup lines (-10.815 / -7.559 ns), as it must"
-flow_1039,2026-12-27 10:39,3645924 then ffe80b9,tree stage (make gds from a clean checkout; 8 threads),-2.427 (tree stage's estimate before the test-mode repair),not read,0.100,not read,not run,not read,"global-route stage crashed twice at global_route -end_incremental (signal 11 in FlexPA::genInstRowPattern) after the hook's four buffer swaps, with the swaps inside the incremental route (3645924) and ahead of it (ffe80b9); the stage's setup repair had reached -0.232 ns on 6 endpoints before the hook"
+flow_1039,2026-12-27 10:39,98f727a (stages up to the tree from a clean checkout of 3645924),GDS with seal ring and fill (make gds),0.086,0,0.052,0,0 router markers,1023560,"global route crashed three times in the router's pin access with the hook's buffer swaps (3645924, ffe80b9, 523c10c); the layout goes on from the tree stage with the hook of 98f727a, which adds no buffers; detailed route 90 min alone; see flow_1039"
+pre_gds,2026-12-27 15:18,98f727a,sign-off --only parasitics corners slack electrical clocks power ir sdc constrained exceptions on flow_1039,0.040,0,0.031,0,not run,not read,"every item passes but the stale electrical pending row (removed in 104cc09); full load 57.52 mW over frames 180 to 600; IR 0.45%; own checks on its parasitics: skew 0.927 ns and idle 16.41% fail, capture scan_en hold -0.001 ns (fast) fails; see flow_1039"
