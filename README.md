@@ -47,7 +47,7 @@ Figures are from run flow_1039, sign-off's checks on it (run pre_gds, and signof
 | slew, capacitance, fanout | Liberty's and the SDC's limits | met (signoff_1827: one SRAM pin over, at the model bank's `A_BIST_ADDR[7]`) | pre_gds |
 | idle standard-cell power | at most 15% of full load | 16.41% (8.338 of 50.821 mW, typical corner, each over its workload's window); not met (signoff_1827, whole runs: 20.79%) | own power_ratio.py, flow_1039 |
 | fixed-filter power, cells and SRAMs | at most 60% of full load | 37.83% (estimate) | own power_ratio.py, flow_1039 |
-| full-load power (workload run, frames 180 to 600) | none | 57.52 mW in sign-off's power check, of it 23.68 mW of clock network and 5.91 mW of SRAMs (typical corner, estimate: SRAMs from their Liberty views); `make power` was last run on flow_0737 | pre_gds |
+| full-load power (workload run, frames 180 to 600) | none | 57.52 mW in sign-off's power check, of it 23.68 mW of clock network and 5.91 mW of SRAMs (typical corner, estimate: SRAMs from their Liberty views); `make power` on the same activity: 57.33 mW typical, 47.09 mW slow (power_1039) | pre_gds |
 | static IR drop at full load | at most 1.6% per rail | 0.45% (5.4 mV) on the worse rail | pre_gds |
 | DRC, LVS | clean | DRC clean; LVS passes (27 of 27) | signoff_1827 |
 | feedback latency (FB_LATENCY) | at most 72 cycles | 37 cycles | bench `+test=workload` |
@@ -85,7 +85,7 @@ Changed after flow_1827, and run as flow_1039:
 * Scan capture times `scan_en` as a tester input, 0 to 10 ns after the `clk` edge at the pin, in place of holding it low, so its setup before the capture pulse and its hold after each edge are checked at every scan flop and clock gate (commits 338fd4e and f1cd262); the hand-off copy of the capture SDC carries the same timing, and the tree stage's hash now covers the shift, capture and BIST SDCs that its test-mode repair reads. `scripts/capture_timing.tcl` reports `scan_en`'s own worst setup and hold at both corners; with a scratch capture SDC whose `scan_en` delay is 45 ns its setup lines fail, as they must (run capture_scan_en).
 * Power is taken over the window in which each workload runs (commit 87af668): the bench prints `FIGURE power_window_start_ns` and `power_window_end_ns`, and the power check takes them as `from_ns` and `to_ns` (full load from frame 180 to frame 600, fixed filters from frame 70 to the end, idle from the reset release to the end). Until then each run was averaged from reset, 29% of the full-load run and 63% of the fixed-filter run being idle; full load rose from 41.04 to 57.52 mW and the idle share fell from 20.79% to 16.41%.
 * The global-route hook no longer swaps or adds buffers after the repair (commit 98f727a). Its buffer swaps (d55f1bd, a67f555) and splits (3c918c9, 81e8adb) crashed the router's pin access at `global_route -end_incremental` three times in flow_1039 (signal 11 in `FlexPA::genInstRowPattern`), with the swaps inside the incremental route, ahead of it (ffe80b9) and on one thread (523c10c). The code is kept as `flow/grt_limit_buffers.tcl`, outside the flow, and ran last at commit 523c10c. flow_1039's layout has no electrical miss without it.
-* The Liberty views of `make views` are written from the function constraints without their driving cell, which write_timing_model counted into every arc (commit 40b7412; on flow_1331's layout at the fast corner, clock-to-output 0.117 ns lower). `make views` has not run on flow_1039; doc/integration.rst and its power tables still quote flow_0737, and `make power` was not rerun.
+* The Liberty views of `make views` are written from the function constraints without their driving cell, which write_timing_model counted into every arc (commit 40b7412; on flow_1331's layout at the fast corner, clock-to-output 0.117 ns lower). `make views` has not run on flow_1039, and doc/integration.rst's pad, chain and view tables still quote flow_0737; its power section gives flow_1039's figures over the workloads' windows (power_1039).
 * A trial tree stage that balances the gates inside the units as groups and lifts the earliest leaves (commit 974b543) read a skew of 0.601 ns on placement estimates at global route against 0.723 ns; it has not been routed and is reverted in the commit after it.
 
 What is open, each in `signoff/pending` where sign-off or an own check reads it:
