@@ -135,6 +135,22 @@ The power ratios divide pre_gds's full load by sign-off power runs on ``test=fix
 only, and the global-route repair reads function constraints alone. It stays in signoff/pending
 with its figure. The skew rose from 0.806 to 0.927 ns on the same tree code.
 
-The whole sign-off (signoff_1039: ``signoff run --record``, with DRC, LVS, gate-level runs and
-the rest) started once the GDS was written and had not ended when this record was written.
+The other checks that need no GDS ran as a second run (pre_gds2, ``signoff run --only gatesim,
+size,equiv,rtl,structure,crossings,placement,macros,grid,routing,antenna,goals``):
+
+.. code-block:: text
+
+   PASS  size 2 of 2, placement 3 of 3, structure 7 of 7, crossings 16 of 16, equiv 6 of 6,
+         grid 11 of 11, antenna 1 of 1, macros 15 of 15, rtl 6 of 6
+   PASS  gatesim      20 of 20 items passed, 607 s
+   PASS  routing      6 of 6 items passed, 632 s
+   ERROR goals        1 of 3 items passed
+           error bench_max_lms_pass_cycles: this run measured no figure bench_max_lms_pass_cycles
+   figures: synth_cells=61306 cell_area_um2=1.0236e+06 wire_length_um=3.6635e+06
+
+The goals need the bench's figures, which an ``--only`` run without the bench does not have; the
+bench gives 790 and 37 cycles (``make bench`` at commit 87af668, where lock, design, bench,
+coverage and mutants pass on the same RTL and bench). No whole sign-off ran on this layout. The
+GDS stage's metal fill (``scripts/metal_fill.drc``) was still running 35 minutes in at 16:10, so
+DRC, LVS and the TopMetal2 check did not run on flow_1039 in this session.
 

@@ -36,3 +36,4 @@ capture_scan_en,2026-12-27 10:50,338fd4e (scripts/capture_timing.tcl of f1cd262 
 flow_1039,2026-12-27 10:39,98f727a (stages up to the tree from a clean checkout of 3645924),GDS with seal ring and fill (make gds),0.086,0,0.052,0,0 router markers,1023560,"global route crashed three times in the router's pin access with the hook's buffer swaps (3645924, ffe80b9, 523c10c); the layout goes on from the tree stage with the hook of 98f727a, which adds no buffers; detailed route 90 min alone; see flow_1039"
 pre_gds,2026-12-27 15:18,98f727a,sign-off --only parasitics corners slack electrical clocks power ir sdc constrained exceptions on flow_1039,0.040,0,0.031,0,not run,not read,"every item passes but the stale electrical pending row (removed in 104cc09); full load 57.52 mW over frames 180 to 600; IR 0.45%; own checks on its parasitics: skew 0.927 ns and idle 16.41% fail, capture scan_en hold -0.001 ns (fast) fails; see flow_1039"
 power_1039,2026-12-27 15:41,98f727a,make power SIGNED=build/signoff/pre_gds on flow_1039,not read,not read,not read,not read,not run,not read,"power over the workloads' windows: full load 57.331 / 47.087 mW, fixed 22.252 / 18.485 mW, idle 8.912 / 7.255 mW (typical / slow); idle 16.45% / 16.35% FAIL, fixed 37.95% / 38.41% PASS (estimate); IR at 1.25 x full load VDD 0.562%, VSS 0.408%; runs/power_1039_summary.txt"
+pre_gds2,2026-12-27 15:56,248dbb5,sign-off --only gatesim size equiv rtl structure crossings placement macros grid routing antenna goals on flow_1039,not read,not read,not read,not read,0 (routing check),1023600,"11 checks pass (gatesim 20 of 20, routing, antenna, equiv, rtl, crossings); goals stopped for want of the bench's figures in an --only run; DRC and LVS not run (GDS not written in time); see flow_1039"
