@@ -8,9 +8,9 @@ A host sets it up over SPI, and a JTAG TAP controls scan and memory BIST.
 
 ## Latest run: flow_1039 (after release 1.0)
 
-Run flow_1039 is the layout of commit 98f727a: `make gds` from a clean checkout of 3645924 with an empty build folder up to the tree stage, and from there, after three crashes of the global-route stage, with the hook of 98f727a (8 threads, 10:39 to 15:50; runs/flow_1039.rst).
+Run flow_1039 is the layout of commit 98f727a: `make gds` from a clean checkout of 3645924 with an empty build folder up to the tree stage, and from there, after three crashes of the global-route stage, with the hook of 98f727a (8 threads, from 10:39; the final stage ended at 14:58, and the GDS stage's metal fill had not ended at 16:10; runs/flow_1039.rst).
 Sign-off's timing, electrical, clock, power and IR checks on it (run pre_gds, `signoff run --only`, before the GDS was written) pass every item: worst setup +0.040 ns, worst hold +0.031 ns, and no slew, capacitance or fanout miss.
-The other checks ran as a second such run (pre_gds2): gatesim (20 of 20), equiv, rtl, structure, crossings, placement, macros, grid, routing, antenna and size pass; goals stopped because that run had no bench figures, which `make bench` gives (790 and 37 cycles, within the goals). Lock, design, bench, coverage and mutants passed in `make bench` on the same RTL and bench (commit 87af668).
+The other checks ran as a second such run (pre_gds2): gatesim (20 of 20), equiv, rtl, structure, crossings, placement, macros, grid, routing, antenna and size pass; goals stopped because that run had no bench figures, which `make bench` gives (790 and 37 cycles, within the goals' 1,440 and 72). Lock, design, bench, coverage and mutants passed in `make bench` on the same RTL and bench (commit 87af668).
 There is no whole sign-off run of this layout: the GDS stage's metal fill was still running at 16:10, so DRC and LVS did not run on it in this session, and the last DRC and LVS figures are flow_1827's.
 The design is not signed off.
 
