@@ -62,8 +62,8 @@ the hook's swaps and splits taken out passed, and became this layout (commit 98f
 is kept as ``flow/grt_limit_buffers.tcl``, outside the flow. Without it the global-route estimate
 lists nets over their limits that the hook used to mend: apart from the output pads, BIST data inputs of the model bank and of lane 0's history bank at up to 0.69 ns against 0.60 ns (``A_BIST_DIN``, stage estimate). Sign-off's extraction passes every one of them (below).
 
-Sign-off (signoff_1039)
------------------------
+Sign-off checks (pre_gds, pre_gds2)
+-----------------------------------
 
 Sign-off's timing, electrical, clock, power and IR checks ran on the layout before the GDS was
 written (run pre_gds, ``signoff run --only parasitics,corners,slack,electrical,clocks,power,ir,sdc,

@@ -37,7 +37,7 @@ What blocks sign-off, each with its figure, is listed below and in `signoff/pend
 
 ## Targets and results
 
-Figures are from run flow_1039, sign-off's checks on it (run pre_gds, and signoff_1039 where named) and the own checks on sign-off's parasitics, unless the run column says otherwise.
+Figures are from run flow_1039, sign-off's checks on it (runs pre_gds and pre_gds2) and the own checks on sign-off's parasitics, unless the run column says otherwise.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
