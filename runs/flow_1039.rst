@@ -151,6 +151,8 @@ size,equiv,rtl,structure,crossings,placement,macros,grid,routing,antenna,goals``
 The goals need the bench's figures, which an ``--only`` run without the bench does not have; the
 bench gives 790 and 37 cycles (``make bench`` at commit 87af668, where lock, design, bench,
 coverage and mutants pass on the same RTL and bench). No whole sign-off ran on this layout. The
-GDS stage's metal fill (``scripts/metal_fill.drc``) was still running 35 minutes in at 16:10, so
-DRC, LVS and the TopMetal2 check did not run on flow_1039 in this session.
+GDS stage's metal fill (``scripts/metal_fill.drc``, one thread) ran for about 45 minutes, and the
+stage ended at 16:17. The own TopMetal2 check then passed on the GDS (``tm2_spacing_violations 0
+limit 0 PASS``), and sign-off's DRC and LVS on it (run gds_checks, ``--only drc,lvs``) had not ended
+when this record was written.
 

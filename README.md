@@ -8,10 +8,10 @@ A host sets it up over SPI, and a JTAG TAP controls scan and memory BIST.
 
 ## Latest run: flow_1039 (after release 1.0)
 
-Run flow_1039 is the layout of commit 98f727a: `make gds` from a clean checkout of 3645924 with an empty build folder up to the tree stage, and from there, after three crashes of the global-route stage, with the hook of 98f727a (8 threads, from 10:39; the final stage ended at 14:58, and the GDS stage's metal fill had not ended at 16:10; runs/flow_1039.rst).
+Run flow_1039 is the layout of commit 98f727a: `make gds` from a clean checkout of 3645924 with an empty build folder up to the tree stage, and from there, after three crashes of the global-route stage, with the hook of 98f727a (8 threads, from 10:39; the final stage ended at 14:58 and the GDS stage at 16:17; runs/flow_1039.rst).
 Sign-off's timing, electrical, clock, power and IR checks on it (run pre_gds, `signoff run --only`, before the GDS was written) pass every item: worst setup +0.040 ns, worst hold +0.031 ns, and no slew, capacitance or fanout miss.
 The other checks ran as a second such run (pre_gds2): gatesim (20 of 20), equiv, rtl, structure, crossings, placement, macros, grid, routing, antenna and size pass; goals stopped because that run had no bench figures, which `make bench` gives (790 and 37 cycles, within the goals' 1,440 and 72). Lock, design, bench, coverage and mutants passed in `make bench` on the same RTL and bench (commit 87af668).
-There is no whole sign-off run of this layout: the GDS stage's metal fill was still running at 16:10, so DRC and LVS did not run on it in this session, and the last DRC and LVS figures are flow_1827's.
+There is no whole sign-off run of this layout. The GDS stage ended at 16:17, and sign-off's DRC and LVS on it (run gds_checks) had not ended when this was written, so the last DRC and LVS figures are flow_1827's. The own TopMetal2 check passes on its GDS (0 violations).
 The design is not signed off.
 
 * Own clock check: skew 0.927 ns against 0.6 ns; late insertion 3.233 ns passes.
@@ -56,7 +56,7 @@ Figures are from run flow_1039, sign-off's checks on it (runs pre_gds and pre_gd
 | size | about 44,000 logic cells at 3 lanes (first estimate 32,000; sign-off ceiling 64,000) | 43,225 logic cells (sign-off allows 1.5 times its planned 64,000) | signoff_1827 |
 | die area | at most 5,607,424 um2 | 5,607,424 um2 (2,368 um square) | signoff_1827 |
 | utilization of the placed core | none (52% at the start) | 54.94% | own utilization.tcl, flow_1039 |
-| TopMetal2 spacing TM2.bR | no violation | 0 | own tm2_spacing.py, signoff_1827 |
+| TopMetal2 spacing TM2.bR | no violation | 0 (236 TopMetal2 shapes) | own tm2_spacing.py, flow_1039 |
 | scan | four chains, every CLK and SCLK flop | 1,892 + 3 x 1,891 flops, 62 lockup latches; shift through every chain on the final netlist without delays; capture of 32 patterns (0 mismatches) on flow_0737's netlist | own check_scan.tcl, scan_shift.sh, signoff_1827; scan_capture.sh (runs/gatesim_0737.rst) |
 | scan capture timing, `scan_en` timed as a tester input | no negative slack | setup 0.916 ns, hold 0.248 ns (slow); hold -0.001 ns (fast) at `u_core.u_lms.sum_input[32]`, a `scan_en` path; `scan_en` setup 23.885 ns (slow); not met | own capture_timing.tcl, flow_1039 |
 | coverage | sign-off's bars | lines 98.8%, branches 95.9% | signoff_1827 |
