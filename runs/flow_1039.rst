@@ -153,6 +153,11 @@ bench gives 790 and 37 cycles (``make bench`` at commit 87af668, where lock, des
 coverage and mutants pass on the same RTL and bench). No whole sign-off ran on this layout. The
 GDS stage's metal fill (``scripts/metal_fill.drc``, one thread) ran for about 45 minutes, and the
 stage ended at 16:17. The own TopMetal2 check then passed on the GDS (``tm2_spacing_violations 0
-limit 0 PASS``), and sign-off's DRC and LVS on it (run gds_checks, ``--only drc,lvs``) had not ended
-when this record was written.
+limit 0 PASS``), and sign-off's DRC and LVS on it ran as run gds_checks (``--only drc,lvs``):
+
+.. code-block:: text
+
+   PASS  lvs          27 of 27 items passed, 1659 s
+
+DRC had not ended when this record was written.
 

@@ -37,3 +37,4 @@ flow_1039,2026-12-27 10:39,98f727a (stages up to the tree from a clean checkout 
 pre_gds,2026-12-27 15:18,98f727a,sign-off --only parasitics corners slack electrical clocks power ir sdc constrained exceptions on flow_1039,0.040,0,0.031,0,not run,not read,"every item passes but the stale electrical pending row (removed in 104cc09); full load 57.52 mW over frames 180 to 600; IR 0.45%; own checks on its parasitics: skew 0.927 ns and idle 16.41% fail, capture scan_en hold -0.001 ns (fast) fails; see flow_1039"
 power_1039,2026-12-27 15:41,98f727a,make power SIGNED=build/signoff/pre_gds on flow_1039,not read,not read,not read,not read,not run,not read,"power over the workloads' windows: full load 57.331 / 47.087 mW, fixed 22.252 / 18.485 mW, idle 8.912 / 7.255 mW (typical / slow); idle 16.45% / 16.35% FAIL, fixed 37.95% / 38.41% PASS (estimate); IR at 1.25 x full load VDD 0.562%, VSS 0.408%; runs/power_1039_summary.txt"
 pre_gds2,2026-12-27 15:56,248dbb5,sign-off --only gatesim size equiv rtl structure crossings placement macros grid routing antenna goals on flow_1039,not read,not read,not read,not read,0 (routing check),1023600,"11 checks pass (gatesim 20 of 20, routing, antenna, equiv, rtl, crossings); goals stopped for want of the bench's figures in an --only run; DRC and LVS not run (GDS not written in time); see flow_1039"
+gds_checks,2026-12-27 16:17,96d8354,sign-off --only drc lvs on flow_1039's GDS,not read,not read,not read,not read,not finished,not read,"LVS 27 of 27 passes; DRC had not ended when recorded; see flow_1039"

@@ -11,7 +11,7 @@ A host sets it up over SPI, and a JTAG TAP controls scan and memory BIST.
 Run flow_1039 is the layout of commit 98f727a: `make gds` from a clean checkout of 3645924 with an empty build folder up to the tree stage, and from there, after three crashes of the global-route stage, with the hook of 98f727a (8 threads, from 10:39; the final stage ended at 14:58 and the GDS stage at 16:17; runs/flow_1039.rst).
 Sign-off's timing, electrical, clock, power and IR checks on it (run pre_gds, `signoff run --only`, before the GDS was written) pass every item: worst setup +0.040 ns, worst hold +0.031 ns, and no slew, capacitance or fanout miss.
 The other checks ran as a second such run (pre_gds2): gatesim (20 of 20), equiv, rtl, structure, crossings, placement, macros, grid, routing, antenna and size pass; goals stopped because that run had no bench figures, which `make bench` gives (790 and 37 cycles, within the goals' 1,440 and 72). Lock, design, bench, coverage and mutants passed in `make bench` on the same RTL and bench (commit 87af668).
-There is no whole sign-off run of this layout. The GDS stage ended at 16:17, and sign-off's DRC and LVS on it (run gds_checks) had not ended when this was written, so the last DRC and LVS figures are flow_1827's. The own TopMetal2 check passes on its GDS (0 violations).
+There is no whole sign-off run of this layout. The GDS stage ended at 16:17. On its GDS sign-off's LVS passes (27 of 27, run gds_checks), sign-off's DRC had not ended when this was written (the last DRC figure is flow_1827's), and the own TopMetal2 check passes (0 violations).
 The design is not signed off.
 
 * Own clock check: skew 0.927 ns against 0.6 ns; late insertion 3.233 ns passes.
@@ -50,7 +50,7 @@ Figures are from run flow_1039, sign-off's checks on it (runs pre_gds and pre_gd
 | fixed-filter power, cells and SRAMs | at most 60% of full load | 37.83% (estimate) | own power_ratio.py, flow_1039 |
 | full-load power (workload run, frames 180 to 600) | none | 57.52 mW in sign-off's power check, of it 23.68 mW of clock network and 5.91 mW of SRAMs (typical corner, estimate: SRAMs from their Liberty views); `make power` on the same activity: 57.33 mW typical, 47.09 mW slow (power_1039) | pre_gds |
 | static IR drop at full load | at most 1.6% per rail | 0.45% (5.4 mV) on the worse rail | pre_gds |
-| DRC, LVS | clean | DRC clean; LVS passes (27 of 27) | signoff_1827 |
+| DRC, LVS | clean | LVS passes (27 of 27; gds_checks); DRC not finished on flow_1039 (signoff_1827: clean) | gds_checks, signoff_1827 |
 | feedback latency (FB_LATENCY) | at most 72 cycles | 37 cycles | bench `+test=workload` |
 | FxLMS pass (LMS_PASS_CYCLES) | within 1,440 cycles | 790 cycles | bench `+test=workload` |
 | size | about 44,000 logic cells at 3 lanes (first estimate 32,000; sign-off ceiling 64,000) | 43,225 logic cells (sign-off allows 1.5 times its planned 64,000) | signoff_1827 |
