@@ -11,11 +11,23 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 source $::env(FASTROUTE_TCL)
 
-# Function constraints as sign-off reads them
+# ECO_REPAIR chooses the repair: func (slew, capacitance, setup and hold on the function
+# constraints) or capture (hold of scan_en in the scan capture set, which only delay cells in
+# front of the scan flops' and clock gates' enable pins can mend)
+set repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : "func"}]
+if {$repair ni {func capture}} {
+    utl::error FLW 971 "ECO_REPAIR is '$repair', not func or capture."
+}
+
+# Constraints as sign-off reads them, or as scripts/capture_timing.tcl reads the capture set
 sta::clear_sta
-set ::env(SIGNOFF_MODE) func
+set ::env(SIGNOFF_MODE) $repair
 set ::clock_tree_built 1
-source $::env(MADANGA_SDC)
+if {$repair eq "func"} {
+    source $::env(MADANGA_SDC)
+} else {
+    source [file join [file dirname $::env(MADANGA_SDC)] madanga_capture.sdc]
+}
 
 proc worst_slack_of {scene delay} {
     set paths [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1 \
@@ -99,57 +111,113 @@ set cells_before [cell_state]
 set pins_before [net_pins]
 
 # Repair
-set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 10}]
-set cap_margin [expr {[info exists ::env(ECO_CAP_MARGIN)] ? $::env(ECO_CAP_MARGIN) : 10}]
-log_cmd repair_design -slew_margin $slew_margin -cap_margin $cap_margin -match_cell_footprint \
-    -verbose
-eco_report "after repair_design"
+proc repair_function {} {
+    set block [ord::get_db_block]
+    set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 10}]
+    set cap_margin [expr {[info exists ::env(ECO_CAP_MARGIN)] ? $::env(ECO_CAP_MARGIN) : 10}]
+    log_cmd repair_design -slew_margin $slew_margin -cap_margin $cap_margin -match_cell_footprint \
+        -verbose
+    eco_report "after repair_design"
 
-# Drivers of nets that still break a slew or capacitance limit
-# repair_design sizes its buffering by the Steiner estimate of a net, which is far shorter than
-# a route round the lane stack, so it leaves most detoured nets alone. Each of them gets a
-# strong buffer beside its driver instead. Output pads are left out, because their limits face
-# the board load.
-source $::env(DESIGN_DIR)/limit_violations.tcl
-set driven [dict create]
-foreach net [limit_violation_nets [file join $::env(OBJECTS_DIR) eco_violators.rpt]] {
-    if {[llength [$net getBTerms]] > 0} {
-        continue
-    }
-    set driver ""
-    set on_pad 0
-    foreach iterm [$net getITerms] {
-        if {[[[$iterm getInst] getMaster] isPad]} {
-            set on_pad 1
+    # Drivers of nets that still break a slew or capacitance limit
+    # repair_design sizes its buffering by the Steiner estimate of a net, which is far shorter
+    # than a route round the lane stack, so it leaves most detoured nets alone. Each of them gets
+    # a strong buffer beside its driver instead. Output pads are left out, because their limits
+    # face the board load.
+    source $::env(DESIGN_DIR)/limit_violations.tcl
+    set driven [dict create]
+    foreach net [limit_violation_nets [file join $::env(OBJECTS_DIR) eco_violators.rpt]] {
+        if {[llength [$net getBTerms]] > 0} {
+            continue
         }
-        if {[$iterm isOutputSignal]} {
-            set driver $iterm
+        set driver ""
+        set on_pad 0
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] isPad]} {
+                set on_pad 1
+            }
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver ne "" && !$on_pad} {
+            dict set driven [$net getName] $driver
         }
     }
-    if {$driver ne "" && !$on_pad} {
-        dict set driven [$net getName] $driver
+    set buffer_count 0
+    dict for {name driver} $driven {
+        set box [[$driver getInst] getBBox]
+        set dbu [[$block getTech] getDbUnitsPerMicron]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        incr buffer_count
+        insert_buffer -net [get_nets $name] -buffer_cell sg13g2_buf_8 -location [list $x $y] \
+            -buffer_name eco_drive_$buffer_count -net_name eco_drive_net_$buffer_count
     }
-}
-set buffer_count 0
-dict for {name driver} $driven {
-    set box [[$driver getInst] getBBox]
-    set dbu [[$block getTech] getDbUnitsPerMicron]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    incr buffer_count
-    insert_buffer -net [get_nets $name] -buffer_cell sg13g2_buf_8 -location [list $x $y] \
-        -buffer_name eco_drive_$buffer_count -net_name eco_drive_net_$buffer_count
-}
-utl::info FLW 967 "$buffer_count nets over a slew or capacitance limit get a buffer at their driver"
-eco_report "after driver buffers"
+    utl::info FLW 967 "$buffer_count nets over a slew or capacitance limit get a buffer at\
+        their driver"
+    eco_report "after driver buffers"
 
-# Pin swaps and clones touch two nets for little gain, and buffer removal merges nets
-log_cmd repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp \
-    -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -match_cell_footprint -verbose
-eco_report "after setup repair"
+    # Pin swaps and clones touch two nets for little gain, and buffer removal merges nets
+    log_cmd repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp \
+        -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -match_cell_footprint -verbose
+    eco_report "after setup repair"
 
-log_cmd repair_timing -hold -hold_margin 0 -setup_margin 0 -match_cell_footprint -verbose
-eco_report "after hold repair" 6_eco_repaired.rpt
+    log_cmd repair_timing -hold -hold_margin 0 -setup_margin 0 -match_cell_footprint -verbose
+    eco_report "after hold repair" 6_eco_repaired.rpt
+}
+
+# scan_en is a tester input in capture, from 0 to 10 ns after clk at its pin, and its fanout
+# tree feeds nothing but scan enables and clock-gate test enables, which every other mode holds
+# by case analysis. A delay cell in front of each enable pin whose hold slack at either corner is
+# under ECO_HOLD_MARGIN therefore changes no other mode's timing; its setup has over 20 ns to
+# spare.
+proc repair_capture {} {
+    set margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.06}]
+    set scan_enable [get_ports -quiet scan_en]
+    if {$scan_enable eq ""} {
+        utl::error FLW 972 "No port scan_en."
+    }
+    set worst [dict create]
+    foreach corner {slow fast} {
+        foreach path [find_timing_paths -path_delay min -corner $corner -from $scan_enable \
+                          -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
+            set endpoint [get_property $path endpoint]
+            set pin [get_full_name $endpoint]
+            set slack [get_property $path slack]
+            if {![dict exists $worst $pin] || $slack < [lindex [dict get $worst $pin] 0]} {
+                dict set worst $pin [list $slack $endpoint]
+            }
+        }
+    }
+    set count 0
+    dict for {pin entry} $worst {
+        lassign $entry slack endpoint
+        set iterm [sta::sta_to_db_pin $endpoint]
+        if {$iterm eq "NULL" || [[$iterm getMTerm] getName] ne "SCE"} {
+            utl::error FLW 975 "scan_en hold endpoint $pin is not the SCE pin of a scan flop\
+                or clock gate."
+        }
+        set net [[$iterm getNet] getName]
+        lassign [$iterm getAvgXY] found x y
+        set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        incr count
+        utl::info FLW 973 [format "scan_en hold %.3f ns at %s: delay cell eco_scan_en_hold_%d" \
+            $slack $pin $count]
+        set load [[$iterm getInst] getName]/SCE
+        insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net $net -load_pins [list $load] \
+            -location $location -buffer_name eco_scan_en_hold_$count \
+            -net_name eco_scan_en_hold_net_$count
+    }
+    utl::info FLW 974 "$count scan_en enable pins under $margin ns of hold get a delay cell"
+    eco_report "after capture hold repair" 6_eco_repaired.rpt
+}
+
+if {$repair eq "func"} {
+    repair_function
+} else {
+    repair_capture
+}
 
 # Legalize with the old cells locked, so that only new and resized cells move
 set locked {}
@@ -199,7 +267,8 @@ set max_nets [expr {[info exists ::env(ECO_MAX_NETS)] ? $::env(ECO_MAX_NETS) : 3
 utl::info FLW 962 "[dict get $count new] new, [dict get $count resized] resized and\
     [dict get $count moved] moved cells, [dict size $touched] nets to route again"
 if {[dict size $touched] > $max_nets} {
-    utl::error FLW 963 "[dict size $touched] nets to route again, more than ECO_MAX_NETS ($max_nets)."
+    utl::error FLW 963 "[dict size $touched] nets to route again, more than ECO_MAX_NETS\
+        ($max_nets)."
 }
 foreach name [dict keys $touched] {
     set net [$block findNet $name]
