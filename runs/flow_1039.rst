@@ -150,8 +150,7 @@ size,equiv,rtl,structure,crossings,placement,macros,grid,routing,antenna,goals``
 
 The goals need the bench's figures, which an ``--only`` run without the bench does not have; the
 bench gives 790 and 37 cycles (``make bench`` at commit 87af668, where lock, design, bench,
-coverage and mutants pass on the same RTL and bench). No whole sign-off ran on this layout. The
-GDS stage's metal fill (``scripts/metal_fill.drc``, one thread) ran for about 45 minutes, and the
+coverage and mutants pass on the same RTL and bench). The GDS stage's metal fill (``scripts/metal_fill.drc``, one thread) ran for about 45 minutes, and the
 stage ended at 16:17. The own TopMetal2 check then passed on the GDS (``tm2_spacing_violations 0
 limit 0 PASS``), and sign-off's DRC and LVS on it ran as run gds_checks (``--only drc,lvs``):
 
@@ -159,5 +158,70 @@ limit 0 PASS``), and sign-off's DRC and LVS on it ran as run gds_checks (``--onl
 
    PASS  lvs          27 of 27 items passed, 1659 s
 
-DRC had not ended when this record was written.
+Its DRC stopped with the session; the whole sign-off below ran it in full.
+
+Whole sign-off (signoff_1738)
+-----------------------------
+
+``signoff run signoff/madanga.toml --record --out build/signoff/madanga`` in the build of this
+layout at commit 9a53e33, from 17:38. At that commit every stage of ``make gds`` hashes as in the
+build (synthesis to GDS stamps unchanged), so this is the sign-off step of ``make signoff`` after
+``make gds``; the clone has no lock beside it, which is why lock does not apply.
+
+.. code-block:: text
+
+   PASS  design 14, size 2, structure 7, equiv 6, placement 3, bench 15, antenna 1, grid 11,
+         crossings 16, parasitics 3, electrical 28, corners 15, coverage 3, slack 63, macros 15,
+         clocks 30, constrained 26, exceptions 3, sdc 34, gatesim 20, routing 6, mutants 2,
+         rtl 6, power 4, ir 2, lvs 27, goals 3
+   PASS  drc          3 of 3 items passed, 4946 s   (863 KLayout rules, density; 0 markers)
+   N/A   lock, frozen, rebuilt, levels, faults, record
+   figures: synth_cells=61306 cell_area_um2=1.0236e+06 wire_length_um=3.6635e+06
+            power_mw=57.522 setup_slack_ns=0.039822 hold_slack_ns=0.030689
+   SIGNOFF PASS madanga: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The figures equal pre_gds's and pre_gds2's, as they must on the same layout. runs/signoff.csv is
+this run's record. The lock check passes in ``make bench`` in the working checkout (run
+bench_1930).
+
+Own checks after it (``make own-checks`` in the same build, run own_1900, on signoff_1738's
+parasitics):
+
+.. code-block:: text
+
+   four_state.sh        FOUR-STATE PASS
+   check_scan.tcl       check_scan: all passed
+   scan_shift.sh        PASS scan shift at 25 MHz, chain:bits right/checked 0:1892/1892 (28 latches)
+                        1:1891/1891 (26 latches) 2:1891/1891 (3 latches) 3:1891/1891 (5 latches)
+   clock_tree.tcl       clock_latency_ns 3.233 limit 3.5 PASS
+                        clock_skew_ns 0.927 limit 0.6 FAIL
+   capture_timing.tcl   capture_setup_slack_slow_ns 0.916 PASS, capture_hold_slack_slow_ns 0.248 PASS
+                        capture_setup_slack_fast_ns 4.801 PASS
+                        capture_hold_slack_fast_ns -0.001 FAIL (u_core.u_lms.sum_input[32]/SCE)
+                        capture_scan_en_setup_slack_slow_ns 23.885 PASS, _fast_ns 27.569 PASS
+                        capture_scan_en_hold_slack_slow_ns 0.352 PASS
+                        capture_scan_en_hold_slack_fast_ns -0.001 FAIL (u_core.u_lms.sum_input[32]/SCE)
+   tm2_spacing.py       tm2_spacing_violations 0 limit 0 PASS (236 TopMetal2 shapes)
+   utilization.tcl      utilization_pct 54.94 start target 52 (+2.94 points)
+   power_ratio.py       standard cells: full load 50.821 mW, fixed 21.333 mW, idle 8.338 mW
+                        (power_fixed 22.258 mW and power_idle 8.912 mW over their windows)
+                        idle_cell_power_pct 16.41 limit 15 FAIL
+                        fixed_power_pct 37.83 limit 60 PASS (estimate)
+
+``make own-checks`` ends with exit 2 for the two failing checks, as it must.
+
+Views (views_1903)
+------------------
+
+``make views`` in the same build after signoff_1738 wrote all 15 files and the manifest (commit
+f2d3393 in the manifest; the one changed tracked file is runs/signoff.csv, which the sign-off run
+had rewritten). ``scripts/liberty_arcs.py`` reads the three Liberty views for the arc table of the
+integration notes, for example SCLK to MISO at 5 pF: 6.39 to 6.64 ns (slow), 3.75 to 4.06 ns
+(typical), 2.48 to 2.77 ns (fast). The pad table is the same as flow_0737's.
+
+ECO trials
+----------
+
+The capture miss was tried by ECO on this layout (runs eco_1750, eco_1820 and eco_1835). The
+repair placed its one delay cell, but the ECO route did not end clean; see runs/eco_1835.rst.
 
