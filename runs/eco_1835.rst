@@ -47,8 +47,11 @@ and signal or supply nets (``clock_branch_net_21_0`` with ``net8400`` on Metal2,
 ``u_core.u_out.gain_shift[2]``), none of them on the nets of the ECO. The router's own checker
 (``drt::check_drc`` on flow_1039's 6_final.odb, with no ECO) already reads 79 Metal2 spacing
 markers on that layout, each on a single clock net (``clock_branch_net_2_2``,
-``clknet_leaf_split_448968`` and others), although the routing stage ended with none. An ECO
-route works on every region that holds a marker, and there it made shorts. Sign-off's DRC, on
+``clknet_leaf_split_448968`` and others), although the routing stage ended with none. The same check
+reads the same 79 markers on ``5_2_route.odb``, the database that the routing step wrote, whose
+log ends with 0 violations, and on ``5_3_fillcell.odb`` (run drc_1935): the markers appear when
+the router reads its own routed wires back from the database. An ECO route works on every
+region that holds a marker, and there it made shorts. Sign-off's DRC, on
 the kit's deck, is the judge of the base layout's geometry (run signoff_1738).
 
 Nothing of these trials is in the signed layout. ``flow/eco.tcl`` keeps the capture repair

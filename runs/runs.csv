@@ -45,3 +45,4 @@ eco_1835,2026-12-27 18:35,working tree that became f2d3393 with the tree's non-d
 own_1900,2026-12-27 19:00,9a53e33 (build of signoff_1738),make own-checks on flow_1039 and signoff_1738's parasitics,not read,not read,not read,not read,0 (tm2),not read,"four_state, check_scan, scan_shift, tm2 (0), utilization 54.94% pass; skew 0.927 ns FAIL, capture scan_en hold -0.001 ns (fast) FAIL; idle 16.41% FAIL, fixed 37.83% PASS (estimate); see flow_1039"
 views_1903,2026-12-27 19:03,f2d3393 (build of signoff_1738),make views on flow_1039,not read,not read,not read,not read,not run,not read,"15 files and the manifest; the integration notes' arc table from scripts/liberty_arcs.py; pads as in flow_0737"
 bench_1930,2026-12-27 19:30,f2d3393,make bench in the working checkout beside the lock,not read,not read,not read,not read,not run,not read,"lock (2 of 2), design, bench (15 of 15), coverage and mutants pass; SIGNOFF PARTIAL by design of an --only run"
+drc_1935,2026-12-27 19:35,f2d3393 (drt::check_drc on flow_1039's databases),routing check (router's checker) on 5_2_route.odb 5_3_fillcell.odb and 6_final.odb,not read,not read,not read,not read,79 router markers on each,not read,"the routing step's log ends at 0 violations; the same 79 single-net Metal2 spacing markers on clock nets appear when its database is read back; sign-off's DRC reads 0 on the GDS (signoff_1738); see eco_1835"
