@@ -9,9 +9,9 @@
 # On flow_1039 the capture repair put its one delay cell in place, but the ECO route did not end
 # clean: the router also worked on clock wires away from the two new nets, where its checker
 # reads 79 markers on the routed layout already, and held 555 markers from pass to pass (run
-# eco_1750; 8 shorts between clock and other nets after three passes in run eco_1820), and 82
-# with the tree's non-default rule taken off (run eco_1835, a scratch change). See
-# runs/eco_1835.rst.
+# eco_1750; 8 shorts between clock and other nets after three passes in run eco_1817), and 82
+# with the tree's non-default rule taken off (run eco_1834, a scratch change). See
+# runs/eco_1834.rst.
 
 ECO_RESULTS  := $(WORK)/results/ihp-sg13g2/madanga/eco
 ECO_LOGS     := $(WORK)/logs/ihp-sg13g2/madanga/eco

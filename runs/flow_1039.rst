@@ -160,11 +160,11 @@ limit 0 PASS``), and sign-off's DRC and LVS on it ran as run gds_checks (``--onl
 
 Its DRC stopped with the session; the whole sign-off below ran it in full.
 
-Whole sign-off (signoff_1738)
+Whole sign-off (signoff_1737)
 -----------------------------
 
 ``signoff run signoff/madanga.toml --record --out build/signoff/madanga`` in the build of this
-layout at commit 9a53e33, from 17:38. At that commit every stage of ``make gds`` hashes as in the
+layout at commit 9a53e33, from 17:37. At that commit every stage of ``make gds`` hashes as in the
 build (synthesis to GDS stamps unchanged), so this is the sign-off step of ``make signoff`` after
 ``make gds``; the clone has no lock beside it, which is why lock does not apply.
 
@@ -182,9 +182,9 @@ build (synthesis to GDS stamps unchanged), so this is the sign-off step of ``mak
 
 The figures equal pre_gds's and pre_gds2's, as they must on the same layout. runs/signoff.csv is
 this run's record. The lock check passes in ``make bench`` in the working checkout (run
-bench_1930).
+bench_1908).
 
-Own checks after it (``make own-checks`` in the same build, run own_1900, on signoff_1738's
+Own checks after it (``make own-checks`` in the same build, run own_1900, on signoff_1737's
 parasitics):
 
 .. code-block:: text
@@ -210,10 +210,10 @@ parasitics):
 
 ``make own-checks`` ends with exit 2 for the two failing checks, as it must.
 
-Views (views_1903)
+Views (views_1900)
 ------------------
 
-``make views`` in the same build after signoff_1738 wrote all 15 files and the manifest (commit
+``make views`` in the same build after signoff_1737 wrote all 15 files and the manifest (commit
 f2d3393 in the manifest; the one changed tracked file is runs/signoff.csv, which the sign-off run
 had rewritten). ``scripts/liberty_arcs.py`` reads the three Liberty views for the arc table of the
 integration notes, for example SCLK to MISO at 5 pF: 6.39 to 6.64 ns (slow), 3.75 to 4.06 ns
@@ -222,6 +222,6 @@ integration notes, for example SCLK to MISO at 5 pF: 6.39 to 6.64 ns (slow), 3.7
 ECO trials
 ----------
 
-The capture miss was tried by ECO on this layout (runs eco_1750, eco_1820 and eco_1835). The
-repair placed its one delay cell, but the ECO route did not end clean; see runs/eco_1835.rst.
+The capture miss was tried by ECO on this layout (runs eco_1750, eco_1817 and eco_1834). The
+repair placed its one delay cell, but the ECO route did not end clean; see runs/eco_1834.rst.
 

@@ -38,11 +38,11 @@ pre_gds,2026-12-27 15:18,98f727a,sign-off --only parasitics corners slack electr
 power_1039,2026-12-27 15:41,98f727a,make power SIGNED=build/signoff/pre_gds on flow_1039,not read,not read,not read,not read,not run,not read,"power over the workloads' windows: full load 57.331 / 47.087 mW, fixed 22.252 / 18.485 mW, idle 8.912 / 7.255 mW (typical / slow); idle 16.45% / 16.35% FAIL, fixed 37.95% / 38.41% PASS (estimate); IR at 1.25 x full load VDD 0.562%, VSS 0.408%; runs/power_1039_summary.txt"
 pre_gds2,2026-12-27 15:56,248dbb5,sign-off --only gatesim size equiv rtl structure crossings placement macros grid routing antenna goals on flow_1039,not read,not read,not read,not read,0 (routing check),1023600,"11 checks pass (gatesim 20 of 20, routing, antenna, equiv, rtl, crossings); goals stopped for want of the bench's figures in an --only run; DRC and LVS not run (GDS not written in time); see flow_1039"
 gds_checks,2026-12-27 16:17,96d8354,sign-off --only drc lvs on flow_1039's GDS,not read,not read,not read,not read,not finished,not read,"LVS 27 of 27 passes; DRC had not ended when recorded; see flow_1039"
-signoff_1738,2026-12-27 17:38,9a53e33 (layout of 98f727a; every stage current by its hash),whole sign-off (signoff run --record) on flow_1039,0.040,0,0.031,0,0,1023565,"SIGNOFF PASS, 28 passed (lock, frozen, rebuilt, levels, faults and record not applicable; no lock beside the build's clone); DRC 0 markers in 4,946 s, LVS 27 of 27; full load 57.52 mW, IR 0.45%; see flow_1039"
-eco_1750,2026-12-27 17:50,working tree that became f2d3393 (flow/eco.tcl with ECO_REPAIR=capture on flow_1039's final database and pre_gds's extraction),ECO route (stopped by hand in its fourth pass),not read,not read,not read,not read,554 to 556 router markers,not read,"capture repair: one sg13g2_dlygate4sd1_1 before u_core.u_lms.sum_input[32]/SCE (scan_en hold 0.028 ns in the flow's view, -0.001 ns in the own check's); the route held 556, 554 and 555 markers (Metal1 172, Metal2 322 spacing; 2 to 3 shorts); see eco_1835"
-eco_1820,2026-12-27 18:18,working tree that became f2d3393 (as eco_1750 with -droute_end_iter 3),ECO route (three passes),not read,not read,not read,not read,93 in the report (8 shorts),not read,"shorts between clock branch nets and other nets, none on the ECO's nets; drt::check_drc reads 79 Metal2 spacing markers on flow_1039's 6_final.odb without any ECO; see eco_1835"
-eco_1835,2026-12-27 18:35,working tree that became f2d3393 with the tree's non-default rule taken off 143 nets before the route (scratch change),ECO route (stopped by hand in its fourth pass),not read,not read,not read,not read,82 to 84 router markers,not read,"Metal2 78 spacing, 3 shorts, Metal4 1; no ECO lands; runs/eco_1835.rst"
-own_1900,2026-12-27 19:00,9a53e33 (build of signoff_1738),make own-checks on flow_1039 and signoff_1738's parasitics,not read,not read,not read,not read,0 (tm2),not read,"four_state, check_scan, scan_shift, tm2 (0), utilization 54.94% pass; skew 0.927 ns FAIL, capture scan_en hold -0.001 ns (fast) FAIL; idle 16.41% FAIL, fixed 37.83% PASS (estimate); see flow_1039"
-views_1903,2026-12-27 19:03,f2d3393 (build of signoff_1738),make views on flow_1039,not read,not read,not read,not read,not run,not read,"15 files and the manifest; the integration notes' arc table from scripts/liberty_arcs.py; pads as in flow_0737"
-bench_1930,2026-12-27 19:30,f2d3393,make bench in the working checkout beside the lock,not read,not read,not read,not read,not run,not read,"lock (2 of 2), design, bench (15 of 15), coverage and mutants pass; SIGNOFF PARTIAL by design of an --only run"
-drc_1935,2026-12-27 19:35,f2d3393 (drt::check_drc on flow_1039's databases),routing check (router's checker) on 5_2_route.odb 5_3_fillcell.odb and 6_final.odb,not read,not read,not read,not read,79 router markers on each,not read,"the routing step's log ends at 0 violations; the same 79 single-net Metal2 spacing markers on clock nets appear when its database is read back; sign-off's DRC reads 0 on the GDS (signoff_1738); see eco_1835"
+signoff_1737,2026-12-27 17:37,9a53e33 (layout of 98f727a; every stage current by its hash),whole sign-off (signoff run --record) on flow_1039,0.040,0,0.031,0,0,1023565,"SIGNOFF PASS, 28 passed (lock, frozen, rebuilt, levels, faults and record not applicable; no lock beside the build's clone); DRC 0 markers in 4,946 s, LVS 27 of 27; full load 57.52 mW, IR 0.45%; see flow_1039"
+eco_1750,2026-12-27 17:50,working tree that became f2d3393 (flow/eco.tcl with ECO_REPAIR=capture on flow_1039's final database and pre_gds's extraction),ECO route (stopped by hand in its fourth pass),not read,not read,not read,not read,554 to 556 router markers,not read,"capture repair: one sg13g2_dlygate4sd1_1 before u_core.u_lms.sum_input[32]/SCE (scan_en hold 0.028 ns in the flow's view, -0.001 ns in the own check's); the route held 556, 554 and 555 markers (Metal1 172, Metal2 322 spacing; 2 to 3 shorts); see eco_1834"
+eco_1817,2026-12-27 18:17,working tree that became f2d3393 (as eco_1750 with -droute_end_iter 3),ECO route (three passes),not read,not read,not read,not read,93 in the report (8 shorts),not read,"shorts between clock branch nets and other nets, none on the ECO's nets; drt::check_drc reads 79 Metal2 spacing markers on flow_1039's 6_final.odb without any ECO; see eco_1834"
+eco_1834,2026-12-27 18:34,working tree that became f2d3393 with the tree's non-default rule taken off 143 nets before the route (scratch change),ECO route (stopped by hand in its fourth pass),not read,not read,not read,not read,82 to 84 router markers,not read,"Metal2 78 spacing, 3 shorts, Metal4 1; no ECO lands; runs/eco_1834.rst"
+own_1900,2026-12-27 19:00,9a53e33 (build of signoff_1737),make own-checks on flow_1039 and signoff_1737's parasitics,not read,not read,not read,not read,0 (tm2),not read,"four_state, check_scan, scan_shift, tm2 (0), utilization 54.94% pass; skew 0.927 ns FAIL, capture scan_en hold -0.001 ns (fast) FAIL; idle 16.41% FAIL, fixed 37.83% PASS (estimate); see flow_1039"
+views_1900,2026-12-27 19:00,f2d3393 (build of signoff_1737),make views on flow_1039,not read,not read,not read,not read,not run,not read,"15 files and the manifest; the integration notes' arc table from scripts/liberty_arcs.py; pads as in flow_0737"
+bench_1908,2026-12-27 19:08,f2d3393,make bench in the working checkout beside the lock,not read,not read,not read,not read,not run,not read,"lock (2 of 2), design, bench (15 of 15), coverage and mutants pass; SIGNOFF PARTIAL by design of an --only run"
+drc_1927,2026-12-27 19:27,f2d3393 (drt::check_drc on flow_1039's databases),routing check (router's checker) on 5_2_route.odb 5_3_fillcell.odb and 6_final.odb,not read,not read,not read,not read,79 router markers on each,not read,"the routing step's log ends at 0 violations; the same 79 single-net Metal2 spacing markers on clock nets appear when its database is read back; sign-off's DRC reads 0 on the GDS (signoff_1737); see eco_1834"

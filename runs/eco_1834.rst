@@ -20,9 +20,9 @@ tree, 8 threads) on sign-off's extraction of that layout.
    eco_1750  0.06    1      three passes at 556, 554 and 555 markers      stopped by hand in the
                             (Metal1 172, Metal2 322, Metal3 47, Metal4 9,   fourth pass
                             Metal5 1 spacing; 2 to 3 shorts)
-   eco_1820  0.06    1      three passes only (-droute_end_iter 3):       database written for
+   eco_1817  0.06    1      three passes only (-droute_end_iter 3):       database written for
                             report of 93 markers, 8 of them shorts          the report
-   eco_1835  0.06    1      tree's non-default rule taken off 143 nets    stopped by hand in the
+   eco_1834  0.06    1      tree's non-default rule taken off 143 nets    stopped by hand in the
                             (scratch change): 84, 82, 82 markers            fourth pass
                             (Metal2 78 spacing and 3 shorts, Metal4 1)
 
@@ -41,7 +41,7 @@ flow loads the platform's copies of the cell and pad Liberty files, which differ
 files that the own check and sign-off read. The margin of 0.06 ns is twice that offset; at 0.03
 ns the first, stopped trial chose the same single cell.
 
-The route did not stay with the two nets. In eco_1820 the shorts lay between clock branch nets
+The route did not stay with the two nets. In eco_1817 the shorts lay between clock branch nets
 and signal or supply nets (``clock_branch_net_21_0`` with ``net8400`` on Metal2,
 ``clock_branch_net_17_0`` with VSS on Metal4, ``clock_branch_net_24_0`` with
 ``u_core.u_out.gain_shift[2]``), none of them on the nets of the ECO. The router's own checker
@@ -49,10 +49,10 @@ and signal or supply nets (``clock_branch_net_21_0`` with ``net8400`` on Metal2,
 markers on that layout, each on a single clock net (``clock_branch_net_2_2``,
 ``clknet_leaf_split_448968`` and others), although the routing stage ended with none. The same check
 reads the same 79 markers on ``5_2_route.odb``, the database that the routing step wrote, whose
-log ends with 0 violations, and on ``5_3_fillcell.odb`` (run drc_1935): the markers appear when
+log ends with 0 violations, and on ``5_3_fillcell.odb`` (run drc_1927): the markers appear when
 the router reads its own routed wires back from the database. An ECO route works on every
 region that holds a marker, and there it made shorts. Sign-off's DRC, on
-the kit's deck, is the judge of the base layout's geometry (run signoff_1738).
+the kit's deck, is the judge of the base layout's geometry (run signoff_1737).
 
 Nothing of these trials is in the signed layout. ``flow/eco.tcl`` keeps the capture repair
 (ECO_REPAIR = capture, the default of ``flow/eco.mk``) and ``make eco`` stays outside
