@@ -469,8 +469,9 @@ must make it fail.
 Sign-off
 --------
 
-``signoff run signoff/madanga.toml`` runs every check of the sign-off command, and only the
-verdict ``SIGNOFF PASS`` means that the chip is signed off.
+``signoff run signoff/madanga.toml`` runs every check of the sign-off command. Signed off means
+``SIGNOFF PASS`` from the sign-off command and every check of ``make own-checks`` passing, in one
+run of ``make signoff``.
 Its limits come from ``signoff/madanga.limits.toml``, which holds the specification's targets
 and is locked.
 

@@ -208,7 +208,8 @@ parasitics):
                         idle_cell_power_pct 16.41 limit 15 FAIL
                         fixed_power_pct 37.83 limit 60 PASS (estimate)
 
-``make own-checks`` ends with exit 2 for the two failing checks, as it must.
+``make own-checks`` ends with exit 2, as it must with three checks failing (clock_tree.tcl,
+capture_timing.tcl, power_ratio.py).
 
 Views (views_1900)
 ------------------

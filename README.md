@@ -6,7 +6,9 @@ A host sets it up over SPI, and a JTAG TAP controls scan and memory BIST.
 
 ![Routed layout of run flow_1039](runs/flow_1039_route.png)
 
-## Latest run: flow_1039, signed off by signoff_1737 (after release 1.0)
+## Latest run: flow_1039 (after release 1.0)
+
+Sign-off's verdict on flow_1039 is `SIGNOFF PASS`, but three of the project's own checks fail on it (below), so the design is not signed off.
 
 Run flow_1039 is the layout of commit 98f727a: `make gds` from a clean checkout of 3645924 with an empty build folder up to the tree stage, and from there, after three crashes of the global-route stage, with the hook of 98f727a (8 threads, from 10:39; runs/flow_1039.rst).
 The commits since 98f727a change records, documents, the ECO stage (which is not part of `make signoff`) and a table generator, so every stage hashes as it did there and `make` rebuilds this layout.
@@ -128,4 +130,4 @@ The model's own tests run with `python3 model/test_model.py`.
 * KLayout
 * Python 3 with NumPy
 * the IHP SG13G2 PDK
-* the sign-off command `signoff`, whose verdict `SIGNOFF PASS` is the only one that means signed off
+* the sign-off command `signoff`; signed off means `SIGNOFF PASS` from the sign-off command and every check of `make own-checks` passing, in one run of `make signoff`
