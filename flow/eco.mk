@@ -1,23 +1,22 @@
-# Repair on the routed layout, as its own flow variant (make eco), not part of make signoff
+# Repair on the routed layout, as its own flow variant (make eco, make eco-gds)
 #
-# Reads the final database of the base variant with the parasitics that sign-off extracted from
-# it, so it runs after make signoff. The repaired layout goes to results/.../eco, where
-# 'signoff run signoff/madanga.toml -D results=build/flow/results/ihp-sg13g2/madanga/eco' judges
-# it once make eco-gds has streamed it. The Makefile must include this file after its stage
-# hashes, because the stamp name is built from FINAL_HASH.
+# Reads the final database of the base variant with sign-off's extraction of it (signoff run
+# --only parasitics, into $(WORK)/signoff_base) and writes the repaired layout to
+# results/.../eco, which make signoff judges. The Makefile must include this file after its stage
+# hashes, because the stamp names are built from GDS_HASH.
 #
-# On flow_1039 the capture repair put its one delay cell in place, but the ECO route did not end
-# clean: the router also worked on clock wires away from the two new nets, where its checker
-# reads 79 markers on the routed layout already, and held 555 markers from pass to pass (run
-# eco_1750; 8 shorts between clock and other nets after three passes in run eco_1817), and 82
-# with the tree's non-default rule taken off (run eco_1834, a scratch change). See
-# runs/eco_1834.rst.
+# Before the repair, the router's own check reads the base layout (flow/eco_base_drc.tcl). On
+# flow_1039 it reads 79 Metal2 spacing markers, each on a single clock net of the tree's
+# non-default rule, although the routing step ended with none; an ECO route that left those wires
+# in place reworked their regions and did not end clean (runs eco_1750, eco_1817 and eco_1834,
+# runs/eco_1834.rst). The ECO now routes those nets again from their guides, with the nets of
+# the repair (run eco_2204: 0 markers after the ECO route).
 
 ECO_RESULTS  := $(WORK)/results/ihp-sg13g2/madanga/eco
 ECO_LOGS     := $(WORK)/logs/ihp-sg13g2/madanga/eco
 ECO_REPORTS  := $(WORK)/reports/ihp-sg13g2/madanga/eco
-ECO_SPEF_DIR ?= $(PROJECT)/build/signoff/madanga/parasitics
-ECO_SPEF      = $(ECO_SPEF_DIR)/slow_1p08V_125C.spef $(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
+ECO_SIGNOFF  := $(WORK)/signoff_base
+ECO_SPEF_DIR := $(ECO_SIGNOFF)/parasitics
 
 # The repair: func (slew, capacitance, setup and hold on the function constraints) or capture
 # (delay cells in front of the enable pins where scan_en misses hold in the scan capture set,
@@ -32,26 +31,36 @@ ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
            DESIGN_CONFIG=$(PROJECT)/flow/config.mk WORK_HOME=$(WORK) \
            FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES)
 
-ECO_INPUTS = $(PROJECT)/flow/eco.mk $(PROJECT)/flow/eco.tcl $(PROJECT)/flow/limit_violations.tcl
-ECO_HASH  := $(call content_hash,$(ECO_INPUTS),$(FINAL_HASH))
+ECO_INPUTS = $(PROJECT)/flow/eco.mk $(PROJECT)/flow/eco.tcl $(PROJECT)/flow/limit_violations.tcl \
+             $(PROJECT)/flow/eco_base_drc.tcl
+ECO_HASH  := $(call content_hash,$(ECO_INPUTS),$(GDS_HASH))
 
 .PHONY: eco eco-gds
 
 eco: $(STAMPS)/eco.$(ECO_HASH)
 
-# The sign-off parasitics must be newer than the layout they describe
-$(STAMPS)/eco.$(ECO_HASH): $(STAMPS)/final.$(FINAL_HASH) $(ECO_SPEF)
+# Sign-off's extraction of the base layout (a run with --only, which exits 0 when what it ran
+# passed)
+$(STAMPS)/eco-spef.$(GDS_HASH): $(STAMPS)/gds.$(GDS_HASH)
+	rm -f $(STAMPS)/eco-spef.* $(STAMPS)/eco.* $(STAMPS)/eco-gds.*
+	cd $(PROJECT) && signoff run signoff/madanga.toml --only parasitics --out $(ECO_SIGNOFF)
+	test -s $(ECO_SPEF_DIR)/slow_1p08V_125C.spef -a -s $(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
+	echo $(GDS_HASH) > $@
+
+$(STAMPS)/eco.$(ECO_HASH): $(STAMPS)/eco-spef.$(GDS_HASH)
 	rm -f $(STAMPS)/eco.* $(STAMPS)/eco-gds.*
-	for spef in $(ECO_SPEF); do \
-	    test $$spef -nt $(RESULTS)/6_final.odb || { echo "$$spef is older than 6_final.odb"; exit 1; }; \
-	done
 	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
-	mkdir -p $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
+	ECO_BASE_ODB=$(RESULTS)/6_final.odb ECO_BASE_DRC=$(ECO_REPORTS)/6_eco_base_drc.rpt \
+	NUM_CORES=$(NUM_CORES) $(OPENROAD) -no_init -no_splash -exit $(PROJECT)/flow/eco_base_drc.tcl \
+	    > $(ECO_REPORTS)/6_eco_base_drc.log 2>&1 || { tail -5 $(ECO_REPORTS)/6_eco_base_drc.log; exit 1; }
+	tail -1 $(ECO_REPORTS)/6_eco_base_drc.log
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/5_route.odb
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
 	cp $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
 	$(ORFS_ECO) run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
-	    ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_REPAIR=$(ECO_REPAIR) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	    ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_REPAIR=$(ECO_REPAIR) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	    ECO_BASE_DRC=$(ECO_REPORTS)/6_eco_base_drc.rpt
 	test -s $(ECO_RESULTS)/6_1_fill.odb
 	grep -q "FLW-0960.*extracted after ECO" $(ECO_LOGS)/6_eco.log
 	$(ORFS_ECO) do-6_1_fill.sdc do-6_final.sdc do-6_report

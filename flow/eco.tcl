@@ -270,6 +270,39 @@ if {[dict size $touched] > $max_nets} {
     utl::error FLW 963 "[dict size $touched] nets to route again, more than ECO_MAX_NETS\
         ($max_nets)."
 }
+
+# Nets that hold a marker of the router's check on the base layout (flow/eco_base_drc.tcl)
+# The router would rework each such region in place; their wires go, and they are routed again
+# from their guides. Supply nets keep their special wires.
+if {![info exists ::env(ECO_BASE_DRC)] || ![file readable $::env(ECO_BASE_DRC)]} {
+    utl::error FLW 975 "No marker report of the base layout (ECO_BASE_DRC)."
+}
+set stream [open $::env(ECO_BASE_DRC)]
+set base_report [read $stream]
+close $stream
+set base_markers [regexp -all -line {^violation type:} $base_report]
+set marked [dict create]
+foreach line [split $base_report "\n"] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+        continue
+    }
+    foreach source [regexp -all -inline {net:\S+} $sources] {
+        set name [string range $source 4 end]
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            utl::error FLW 976 "Marker net $name of the base layout is not in the database."
+        }
+        if {[$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial]} {
+            dict set marked $name 1
+        }
+    }
+}
+utl::info FLW 977 "$base_markers router markers on the base layout, on [dict size $marked]\
+    nets that are routed again"
+foreach name [dict keys $marked] {
+    dict set touched $name 1
+}
+
 foreach name [dict keys $touched] {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
