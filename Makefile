@@ -6,10 +6,6 @@ WORK      ?= $(PROJECT)/build/flow
 STAMPS    := $(WORK)/stamps
 RESULTS   := $(WORK)/results/ihp-sg13g2/madanga/base
 REPORTS   := $(WORK)/reports/ihp-sg13g2/madanga/base
-# The layout that sign-off judges: the ECO stage's repair of the final database (flow/eco.mk),
-# given to sign-off relative to the project's root
-SIGNED_RESULTS := $(WORK)/results/ihp-sg13g2/madanga/eco
-SIGNOFF_LAYOUT := -D results=$(patsubst $(PROJECT)/%,%,$(SIGNED_RESULTS))
 OPENROAD  ?= openroad
 PYTHON_EXE ?= python3
 
@@ -57,7 +53,7 @@ GDS_HASH       := $(call content_hash,$(GDS_INPUTS),$(FINAL_HASH))
 .PHONY: all synth floorplan place cts grt route final gds report-place check-floorplan check-scan \
         model-test four-state out-stage mute-proof early bench ci signoff own-checks clean
 
-all: eco-gds
+all: gds
 
 synth: $(STAMPS)/synth.$(SYNTH_HASH)
 floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
@@ -193,26 +189,25 @@ mute-proof:
 
 ci: bench model-test four-state out-stage mute-proof check-floorplan check-scan early
 
-# Whole sign-off from a clean build, on the layout after the ECO stage. OWN_CHECKS holds the
-# project's own check commands, separated by semicolons. Each runs whatever the verdict of the
-# others.
+# Whole sign-off from a clean build. OWN_CHECKS holds the project's own check commands,
+# separated by semicolons. Each runs whatever the verdict of the others.
 SIGNED    := build/signoff/madanga
 OWN_CHECKS ?= \
     bash scripts/four_state.sh; \
-    CHECK_SCAN_ODB=$(SIGNED_RESULTS)/6_final.odb $(OPENROAD) -no_init -no_splash -exit scripts/check_scan.tcl; \
-    bash scripts/scan_shift.sh $(SIGNED_RESULTS)/6_final.odb $(REPORTS)/scan_chains.txt; \
-    CLOCK_TREE_ODB=$(SIGNED_RESULTS)/6_final.odb CLOCK_TREE_SPEF=$(SIGNED)/parasitics $(OPENROAD) -no_init -no_splash -exit scripts/clock_tree.tcl; \
-    CAPTURE_ODB=$(SIGNED_RESULTS)/6_final.odb CAPTURE_SPEF=$(SIGNED)/parasitics $(OPENROAD) -no_init -no_splash -exit scripts/capture_timing.tcl; \
-    $(PYTHON_EXE) scripts/tm2_spacing.py $(SIGNED_RESULTS)/6_final.gds madanga; \
+    CHECK_SCAN_ODB=$(RESULTS)/6_final.odb $(OPENROAD) -no_init -no_splash -exit scripts/check_scan.tcl; \
+    bash scripts/scan_shift.sh $(RESULTS)/6_final.odb $(REPORTS)/scan_chains.txt; \
+    CLOCK_TREE_ODB=$(RESULTS)/6_final.odb CLOCK_TREE_SPEF=$(SIGNED)/parasitics $(OPENROAD) -no_init -no_splash -exit scripts/clock_tree.tcl; \
+    CAPTURE_ODB=$(RESULTS)/6_final.odb CAPTURE_SPEF=$(SIGNED)/parasitics $(OPENROAD) -no_init -no_splash -exit scripts/capture_timing.tcl; \
+    $(PYTHON_EXE) scripts/tm2_spacing.py $(RESULTS)/6_final.gds madanga; \
     UTILIZATION_ODB=$(RESULTS)/3_place.odb $(OPENROAD) -no_init -no_splash -exit scripts/utilization.tcl; \
-    signoff run signoff/madanga.toml $(SIGNOFF_LAYOUT) --only power -D workload=test=fixed,seed=2 --out build/signoff/power_fixed; \
-    signoff run signoff/madanga.toml $(SIGNOFF_LAYOUT) --only power -D workload=test=idle,seed=3 --out build/signoff/power_idle; \
+    signoff run signoff/madanga.toml --only power -D workload=test=fixed,seed=2 --out build/signoff/power_fixed; \
+    signoff run signoff/madanga.toml --only power -D workload=test=idle,seed=3 --out build/signoff/power_idle; \
     python3 scripts/power_ratio.py --workload $(SIGNED)/report.json --fixed build/signoff/power_fixed/report.json --idle build/signoff/power_idle/report.json
 
 signoff:
 	rm -rf $(WORK)
-	$(MAKE) eco-gds
-	status=0; signoff run signoff/madanga.toml $(SIGNOFF_LAYOUT) --record --out $(SIGNED) || status=1; \
+	$(MAKE) gds
+	status=0; signoff run signoff/madanga.toml --record --out $(SIGNED) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 

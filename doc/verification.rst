@@ -429,8 +429,13 @@ memory access and read them back with the engines stopped and running, and began
 to 5 CLK cycles after each of six ``rst_n`` releases; none of mutants 12, 18 and 20 changed a
 pin. Release 1.0 therefore stays at 25 of 30 by the design's own bench, one short of the
 release bar.
-The control-logic survivor, 99 (``run`` stuck at 0 in the biquad engine's ``stop``), was not
-looked at.
+The control-logic survivor, 99 (``run`` stuck at 0 in the biquad engine's ``stop``), was read
+in the RTL but not tested further. ``stop`` is one term of the enable of the engine's clock gate;
+with the mutation it equals ``run_q``, so the engine clock also runs between samples while the
+engines run, and the pipeline registers without an enable of their own then load their idle
+inputs. What that changes is power (clock and register activity in full load); whether it can
+change a pin, through a pipeline register that the next sample reads before writing, was neither
+proved nor simulated beyond the bench, which sees no difference at the pins.
 
 Gate-level scan and memory BIST
 -------------------------------
@@ -504,7 +509,7 @@ CI (``bash .ci/run``, which runs ``make ci``) runs these parts:
   constraints before routing.
 
 ``make signoff`` rebuilds the design from a clean build to GDS and runs the whole sign-off and
-our own checks.
+our own checks. The ECO stage (``make eco-gds``) is not part of it (runs/eco_2244.rst).
 
 Checks of our own
 -----------------

@@ -1,16 +1,21 @@
-# Repair on the routed layout, as its own flow variant (make eco, make eco-gds)
+# Repair on the routed layout, as its own flow variant (make eco, make eco-gds), not part of
+# make signoff
 #
 # Reads the final database of the base variant with sign-off's extraction of it (signoff run
 # --only parasitics, into $(WORK)/signoff_base) and writes the repaired layout to
-# results/.../eco, which make signoff judges. The Makefile must include this file after its stage
-# hashes, because the stamp names are built from GDS_HASH.
+# results/.../eco, which 'signoff run signoff/madanga.toml -D
+# results=build/flow/results/ihp-sg13g2/madanga/eco' judges. The Makefile must include this
+# file after its stage hashes, because the stamp names are built from GDS_HASH.
 #
 # Before the repair, the router's own check reads the base layout (flow/eco_base_drc.tcl). On
 # flow_1039 it reads 79 Metal2 spacing markers, each on a single clock net of the tree's
 # non-default rule, although the routing step ended with none; an ECO route that left those wires
 # in place reworked their regions and did not end clean (runs eco_1750, eco_1817 and eco_1834,
 # runs/eco_1834.rst). The ECO now routes those nets again from their guides, with the nets of
-# the repair (run eco_2204: 0 markers after the ECO route).
+# the repair, and its route ends with 0 router markers (runs eco_2204 and eco_2244). But
+# sign-off's routing check on that layout reads 23 clock nets open and 33 minimum-area
+# violations, on clock nets that the router reworked next to those it routed again (run
+# signoff_0059, runs/eco_2244.rst), so the stage stays outside make signoff.
 
 ECO_RESULTS  := $(WORK)/results/ihp-sg13g2/madanga/eco
 ECO_LOGS     := $(WORK)/logs/ihp-sg13g2/madanga/eco

@@ -8,13 +8,13 @@ PICTURE_GUI = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -gui -ex
 
 .PHONY: pictures
 
-pictures: eco
+pictures: final
 	PICTURE_ODB=$(RESULTS)/3_place.odb PICTURE_SHAPES=$(REPORTS)/3_place_units.txt PICTURE_RUN="$(PICTURE_RUN)" \
 	    $(OPENROAD) -no_init -no_splash -exit $(PROJECT)/flow/unit_picture.tcl
 	$(PYTHON_EXE) $(PROJECT)/flow/draw_picture.py $(REPORTS)/3_place_units.txt $(REPORTS)/3_place_units.png
 	PICTURE_ODB=$(RESULTS)/4_cts.odb PICTURE_SHAPES=$(REPORTS)/4_cts_clock.txt PICTURE_RUN="$(PICTURE_RUN)" \
 	    $(OPENROAD) -no_init -no_splash -exit $(PROJECT)/flow/clock_picture.tcl
 	$(PYTHON_EXE) $(PROJECT)/flow/draw_picture.py $(REPORTS)/4_cts_clock.txt $(REPORTS)/4_cts_clock.png
-	PICTURE_ODB=$(SIGNED_RESULTS)/6_final.odb PICTURE=$(REPORTS)/6_final_route.png PICTURE_RUN="$(PICTURE_RUN)" \
+	PICTURE_ODB=$(RESULTS)/6_final.odb PICTURE=$(REPORTS)/6_final_route.png PICTURE_RUN="$(PICTURE_RUN)" \
 	    $(PICTURE_GUI) $(PROJECT)/flow/route_picture.tcl
 	test -s $(REPORTS)/3_place_units.png -a -s $(REPORTS)/4_cts_clock.png -a -s $(REPORTS)/6_final_route.png

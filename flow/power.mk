@@ -1,8 +1,7 @@
-# Power of the three workloads at the typical and slow corners, from the layout that sign-off
-# judges (after the ECO stage)
+# Power of the three workloads at the typical and slow corners, from the final layout
 
 POWER           = $(WORK)/power
-POWER_ODB       = $(SIGNED_RESULTS)/6_final.odb
+POWER_ODB       = $(RESULTS)/6_final.odb
 POWER_WORKLOADS = workload fixed idle
 POWER_CORNERS   = typ_1p20V_25C slow_1p08V_125C
 

@@ -1,8 +1,7 @@
-# Views for integration, written from the layout that sign-off judges (after the ECO stage) into
-# $(WORK)/views
+# Views for integration, written from the final layout into $(WORK)/views
 
 VIEWS         = $(WORK)/views
-VIEWS_ODB     = $(SIGNED_RESULTS)/6_final.odb
+VIEWS_ODB     = $(RESULTS)/6_final.odb
 VIEWS_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEWS_MODES   = func shift bist capture
 
@@ -26,11 +25,11 @@ $(VIEWS)/manifest.txt: $(addprefix $(VIEWS)/,$(VIEWS_FILES)) $(VIEWS_SIGNED)/rep
 	    --odb $(VIEWS_ODB) --signed $(VIEWS_SIGNED)/report.json $(VIEWS_FILES)
 
 # Layout and netlist as the flow left them
-$(VIEWS)/gds/madanga.gds: $(SIGNED_RESULTS)/6_final.gds
+$(VIEWS)/gds/madanga.gds: $(RESULTS)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/verilog/madanga.v: $(SIGNED_RESULTS)/6_final.v
+$(VIEWS)/verilog/madanga.v: $(RESULTS)/6_final.v
 	mkdir -p $(@D)
 	cp $< $@
 

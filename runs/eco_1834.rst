@@ -57,3 +57,8 @@ the kit's deck, is the judge of the base layout's geometry (run signoff_1737).
 Nothing of these trials is in the signed layout. ``flow/eco.tcl`` keeps the capture repair
 (ECO_REPAIR = capture, the default of ``flow/eco.mk``) and ``make eco`` stays outside
 ``make signoff``; the taking off of the non-default rule was not kept.
+
+Since commit a57673a the ECO stage routes again, from their guides, the nets on which the
+router's check of the base layout reads markers. Its route on flow_1039 then ended with 0
+router markers, but sign-off's routing check read 23 clock nets open on the result (runs eco_2244
+and signoff_0059, runs/eco_2244.rst), and the stage stays outside ``make signoff``.

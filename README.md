@@ -11,7 +11,7 @@ A host sets it up over SPI, and a JTAG TAP controls scan and memory BIST.
 Sign-off's verdict on flow_1039 is `SIGNOFF PASS`, but three of the project's own checks fail on it (below), so the design is not signed off.
 
 Run flow_1039 is the layout of commit 98f727a: `make gds` from a clean checkout of 3645924 with an empty build folder up to the tree stage, and from there, after three crashes of the global-route stage, with the hook of 98f727a (8 threads, from 10:39; runs/flow_1039.rst).
-The commits since 98f727a change records, documents, the ECO stage (which is not part of `make signoff`) and a table generator, so every stage hashes as it did there and `make` rebuilds this layout.
+The commits since 98f727a change records, documents, the ECO stage (which is not part of `make signoff`) and a table generator, so every stage of `make gds` hashes as it did there and `make` rebuilds this layout.
 
 The whole sign-off of that layout, `signoff run signoff/madanga.toml --record` in its build at commit 9a53e33 (run signoff_1737, from 17:37, the step of `make signoff` after `make gds`, whose stages were all current by their content hashes), ends in **`SIGNOFF PASS`**: 28 checks pass, and lock, frozen, rebuilt, levels, faults and record do not apply (the build's clone has no lock beside it; the lock check passes in `make bench` in the working checkout).
 
@@ -25,7 +25,7 @@ The whole sign-off of that layout, `signoff run signoff/madanga.toml --record` i
 
 * CLK skew 0.927 ns against 0.6 ns; late insertion 3.233 ns passes.
 * Idle power 16.41% of full load against 15%, over the workloads' windows.
-* Scan capture: `scan_en` hold misses by 0.001 ns at the fast corner at `u_core.u_lms.sum_input[32]`. The ECO stage's capture repair places the one delay cell it needs, but its route on this layout did not end clean (runs/eco_1834.rst).
+* Scan capture: `scan_en` hold misses by 0.001 ns at the fast corner at `u_core.u_lms.sum_input[32]`. The ECO stage's capture repair places the one delay cell it needs, and its route now ends with 0 router markers, but sign-off reads 23 clock nets open on the repaired layout (runs/eco_2244.rst).
 
 At a release sign-off counts the design's own bench only: 25 of 30 mutants against 26.
 
@@ -103,7 +103,7 @@ What is open, each in `signoff/pending` where sign-off or an own check reads it:
 
 * The CLK skew: 0.927 ns on the extracted layout of flow_1039 (0.806 ns in flow_1827, same tree code). Its spread is that of the local trees below the balanced branches and of the gates inside the units (the biquad's section-state gates, the CIC stage gates), which the tree builder builds each on its own.
 * Idle power: 16.41% of full load over the workloads' windows. The ungated branches and local trees of `sg13g2_buf_16` run in idle, and 264 engine control registers hang straight from the clock.
-* Scan capture: `scan_en` hold misses by 0.001 ns at the fast corner at `u_core.u_lms.sum_input[32]`. The tree stage repairs capture hold on placement estimates only. The ECO stage (`make eco`, not part of `make signoff`) now has a capture repair that places the one delay cell this needs, but its route on flow_1039 did not end clean: the router also worked on clock wires where its own checker reads 79 markers on the routed layout, and held 82 to 555 markers with shorts among them (runs eco_1750, eco_1817 and eco_1834, runs/eco_1834.rst).
+* Scan capture: `scan_en` hold misses by 0.001 ns at the fast corner at `u_core.u_lms.sum_input[32]`; the same check with one corner loaded in each session reads the same figures (run capture_2157). The tree stage repairs capture hold on placement estimates only. The ECO stage (`make eco-gds`, not part of `make signoff`) places the one delay cell this needs. Its route first did not end clean: the router also reworked clock wires where its own checker reads 79 markers on the routed layout (runs eco_1750, eco_1817 and eco_1834). Since commit a57673a the ECO routes those 24 clock nets again from their guides, and its route ends with 0 router markers (eco_2244); but sign-off on the repaired layout (signoff_0059) reads 23 other clock nets open, where the router reworked their wires, so the repair is not in the layout (runs/eco_2244.rst).
 * Mutants at a release: a probe bench reached none of survivors 12, 18 and 20 at the pins within the specification (doc/verification.rst, section "Mutants").
 
 ## Build and test
@@ -116,7 +116,7 @@ make own-checks    # the project's own checks on a built layout
 make pictures      # cells by unit, the CLK tree and the routed layout, as PNG
 make power         # power of the three workloads at the typical and slow corners, after make signoff
 make views         # GDS, LEF, Liberty, netlist, SPEF and SDC for integration, with a manifest
-make eco           # repair on the routed layout as its own flow variant (not part of make signoff)
+make eco-gds       # repair on the routed layout as its own flow variant, and its GDS (not part of make signoff)
 ```
 
 `make ci` runs the testbench with coverage and mutants, the model's own tests, the four-state simulation, the output stage's unit test, the proof of the mute condition, the floorplan and scan checks on the placed design and the early sign-off of the constraints.
