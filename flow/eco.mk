@@ -11,11 +11,11 @@
 # flow_1039 it reads 79 Metal2 spacing markers, each on a single clock net of the tree's
 # non-default rule, although the routing step ended with none; an ECO route that left those wires
 # in place reworked their regions and did not end clean (runs eco_1750, eco_1817 and eco_1834,
-# runs/eco_1834.rst). The ECO now routes those nets again from their guides, with the nets of
-# the repair, and its route ends with 0 router markers (runs eco_2204 and eco_2244). But
-# sign-off's routing check on that layout reads 23 clock nets open and 33 minimum-area
-# violations, on clock nets that the router reworked next to those it routed again (run
-# signoff_0059, runs/eco_2244.rst), so the stage stays outside make signoff.
+# runs/eco_1834.rst). With those nets routed again from their guides, the ECO route ended with 0
+# router markers (run eco_2244), but sign-off read 23 other clock nets of the rule open on the
+# result (routing and LVS, run signoff_0059). With every net of the rule routed again (143 nets,
+# run eco_0117) sign-off's routing check passed; that layout has had no GDS, DRC, LVS or whole
+# sign-off, so the stage stays outside make signoff (runs/eco_2244.rst).
 
 ECO_RESULTS  := $(WORK)/results/ihp-sg13g2/madanga/eco
 ECO_LOGS     := $(WORK)/logs/ihp-sg13g2/madanga/eco

@@ -271,9 +271,14 @@ if {[dict size $touched] > $max_nets} {
         ($max_nets)."
 }
 
-# Nets that hold a marker of the router's check on the base layout (flow/eco_base_drc.tcl)
-# The router would rework each such region in place; their wires go, and they are routed again
-# from their guides. Supply nets keep their special wires.
+# Nets that hold a marker of the router's check on the base layout (flow/eco_base_drc.tcl), and
+# every net of the tree's non-default rule
+# The router would rework each marked region in place; their wires go, and they are routed again
+# from their guides. With only the marked nets routed again (run eco_2244), the router reworked
+# the wires of other clock nets of the rule next to them and left 23 of them open, which its
+# markers did not show and sign-off's routing and LVS checks read (run signoff_0059). With all 143
+# nets of the rule routed again (run eco_0117), sign-off's routing check passed on the result.
+# Supply nets keep their special wires.
 if {![info exists ::env(ECO_BASE_DRC)] || ![file readable $::env(ECO_BASE_DRC)]} {
     utl::error FLW 975 "No marker report of the base layout (ECO_BASE_DRC)."
 }
@@ -297,8 +302,14 @@ foreach line [split $base_report "\n"] {
         }
     }
 }
-utl::info FLW 977 "$base_markers router markers on the base layout, on [dict size $marked]\
-    nets that are routed again"
+set marker_nets [dict size $marked]
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && ![$net isSpecial]} {
+        dict set marked [$net getName] 1
+    }
+}
+utl::info FLW 977 "$base_markers router markers on the base layout, on $marker_nets nets; with\
+    the nets of non-default rules, [dict size $marked] nets are routed again"
 foreach name [dict keys $marked] {
     dict set touched $name 1
 }

@@ -103,7 +103,7 @@ What is open, each in `signoff/pending` where sign-off or an own check reads it:
 
 * The CLK skew: 0.927 ns on the extracted layout of flow_1039 (0.806 ns in flow_1827, same tree code). Its spread is that of the local trees below the balanced branches and of the gates inside the units (the biquad's section-state gates, the CIC stage gates), which the tree builder builds each on its own.
 * Idle power: 16.41% of full load over the workloads' windows. The ungated branches and local trees of `sg13g2_buf_16` run in idle, and 264 engine control registers hang straight from the clock.
-* Scan capture: `scan_en` hold misses by 0.001 ns at the fast corner at `u_core.u_lms.sum_input[32]`; the same check with one corner loaded in each session reads the same figures (run capture_2157). The tree stage repairs capture hold on placement estimates only. The ECO stage (`make eco-gds`, not part of `make signoff`) places the one delay cell this needs. Its route first did not end clean: the router also reworked clock wires where its own checker reads 79 markers on the routed layout (runs eco_1750, eco_1817 and eco_1834). Since commit a57673a the ECO routes those 24 clock nets again from their guides, and its route ends with 0 router markers (eco_2244); but sign-off on the repaired layout (signoff_0059) reads 23 other clock nets open, where the router reworked their wires, so the repair is not in the layout (runs/eco_2244.rst).
+* Scan capture: `scan_en` hold misses by 0.001 ns at the fast corner at `u_core.u_lms.sum_input[32]`; the same check with one corner loaded in each session reads the same figures (run capture_2157). The tree stage repairs capture hold on placement estimates only. The ECO stage (`make eco-gds`, not part of `make signoff`) places the one delay cell this needs. Its route first did not end clean: the router also reworked clock wires where its own checker reads 79 markers on the routed layout (runs eco_1750, eco_1817 and eco_1834). With those 24 clock nets routed again from their guides its route ended with 0 router markers (eco_2244), but sign-off on the repaired layout (signoff_0059) read 23 other clock nets open, where the router had reworked their wires. The stage now routes all 143 nets of the tree's non-default rule again; on that result (eco_0117) sign-off's routing check passes, and its GDS, DRC, LVS and whole sign-off have not run. The repair is not in the layout (runs/eco_2244.rst).
 * Mutants at a release: a probe bench reached none of survivors 12, 18 and 20 at the pins within the specification (doc/verification.rst, section "Mutants").
 
 ## Build and test
