@@ -46,3 +46,9 @@ own_1900,2026-12-27 19:00,9a53e33 (build of signoff_1737),make own-checks on flo
 views_1900,2026-12-27 19:00,f2d3393 (build of signoff_1737),make views on flow_1039,not read,not read,not read,not read,not run,not read,"15 files and the manifest; the integration notes' arc table from scripts/liberty_arcs.py; pads as in flow_0737"
 bench_1908,2026-12-27 19:08,f2d3393,make bench in the working checkout beside the lock,not read,not read,not read,not read,not run,not read,"lock (2 of 2), design, bench (15 of 15), coverage and mutants pass; SIGNOFF PARTIAL by design of an --only run"
 drc_1927,2026-12-27 19:27,f2d3393 (drt::check_drc on flow_1039's databases),routing check (router's checker) on 5_2_route.odb 5_3_fillcell.odb and 6_final.odb,not read,not read,not read,not read,79 router markers on each,not read,"the routing step's log ends at 0 violations; the same 79 single-net Metal2 spacing markers on clock nets appear when its database is read back; sign-off's DRC reads 0 on the GDS (signoff_1737); see eco_1834"
+capture_2157,2026-12-27 21:57,3e18fcd (build of signoff_1737),scripts/capture_timing.tcl with one corner loaded in each session (scratch copies) on flow_1039 and signoff_1737's parasitics,not read,not read,not read,not read,not run,not read,"fast alone: capture hold -0.001 ns and scan_en hold -0.001 ns at u_core.u_lms.sum_input[32]/SCE; slow alone: setup 0.916 ns, hold 0.248 ns, scan_en setup 23.885 ns and hold 0.352 ns; the same figures as with both corners loaded (own_1900)"
+eco_2204,2026-12-27 22:04,working tree that became a57673a,ECO stage on flow_1039 (capture repair; the 24 clock nets with the router's base markers routed again),not read,not read,not read,not read,0 router markers,not read,1 delay cell; route 803 to 0 markers; wrote the same 6_final.def and 6_final.v as eco_2244; capture-set hold in the flow's own session 0.028 to 0.067 ns (flow's Liberty)
+eco_2244,2026-12-27 22:44,a57673a,make eco-gds in the build of flow_1039 (GDS stamp renamed by hand to the new Makefile's hash),not read,not read,not read,not read,0 router markers; 33 minimum-area markers in sign-off's DRC,not read,23 clock nets open in sign-off's routing and LVS checks (signoff_0059); runs/eco_2244.rst; capture-set hold in the flow's own session 0.028 to 0.067 ns (flow's Liberty)
+signoff_0059,2026-12-28 00:59,a57673a,whole sign-off on eco_2244's layout,+0.040,0,+0.028 (on parasitics missing 23 nets),not read,"33 (M2.d 12, M3.d 17, M4.d 2, M5.d 2)",not read,"SIGNOFF FAIL: 24 passed; routing, drc, lvs and parasitics fail on 23 open clock nets and their minimum-area markers; record not taken into runs/signoff.csv"
+eco_0117,2026-12-28 01:17,061ef7f with a scratch copy of flow/eco.tcl that routes all 143 nets of the non-default rule again (the selection of 12e0733),ECO route on flow_1039 (flow variant ecob; no report stage and no GDS),+0.040 (ecob_timing),0,+0.022 (ecob_timing; shift),not read,0 router markers; DRC not run,not read,"sign-off's routing check passes (ecob_routing, 6 of 6); slack 63, clocks 30, electrical 28 pass; own capture check passes (scan_en hold +0.047 ns fast); skew 0.935 ns; no GDS, DRC, LVS or whole sign-off"
+ci_0143,2026-12-28 01:43,061ef7f,bash .ci/run with an empty HOME on a fresh clone,not read,not read,not read,not read,not run,not read,ci: 8 passed (also ci_2312 on a57673a)
