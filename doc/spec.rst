@@ -409,6 +409,8 @@ stage restarts there.
 
 The latency register FB_LATENCY holds the number of cycles from the feedback CIC's ``valid`` to
 the cycle in which the output-stage input register first holds the new v[k].
+The count stops at 255, which a sample would read if no CIC ``valid`` came in the 255 cycles
+before it.
 
 Delta-sigma modulator
 ~~~~~~~~~~~~~~~~~~~~~

@@ -8,7 +8,7 @@ pins.
 A self-checking top-level testbench drives the chip through its pins only, in ten runs, and
 compares its PDM output bit for bit with the model.
 Two more runs of it close the acoustic loop and shift in scan mode, and a unit test reaches the
-modulator's clamps.
+modulator's clamps and the stop of the FB_LATENCY count.
 The sign-off command ``signoff`` then judges the testbench, the netlists, the constraints and
 the layout, and a few scripts of our own cover what it does not measure.
 
@@ -118,12 +118,13 @@ The runs are listed in ``design.json`` (bench entry) and are selected with ``+te
        bank, model, and the weight and history banks of every lane) and none is refused.
        After ADAPT_EN is cleared, 18 weights (six per lane) match the model.
        Every ``amp_dat`` bit from frame F0 on matches the model.
-       FB_LATENCY must lie within 1 to 72 and LMS_PASS_CYCLES within 1 to 1,440, and both are
-       printed as ``FIGURE fb_latency_cycles`` and ``FIGURE lms_pass_cycles``.
+       FB_LATENCY must read 37, the total of the specification's feedback path table (section
+       "Biquad engine"), and so lie within 1 to 72, and LMS_PASS_CYCLES within 1 to 1,440; both
+       are printed as ``FIGURE fb_latency_cycles`` and ``FIGURE lms_pass_cycles``.
    * - ``fixed``
      - 2
      - case ``fixed``: fixed filters only, ANC_RUNNING alone in STATUS, every ``amp_dat`` bit
-       matches the model, and LMS_PASS_CYCLES stays 0
+       matches the model, FB_LATENCY reads 37 as in ``workload``, and LMS_PASS_CYCLES stays 0
    * - ``idle``
      - 3
      - 30 frames of register traffic with ANC off and the microphones on noise, with STATUS 0,
@@ -361,6 +362,36 @@ The test fails with the clamp removed (x4 reaches 643,659,853 against 536,870,91
 slot) and with the overload reset removed (x1 stays 15,728,640 where the loop clears it, in the
 53rd slot of the limit cycle).
 
+The test then checks FB_LATENCY against the input register itself.
+In the cycle of a CIC ``valid`` it puts a new DC level on ``y_fb``, counts the cycles until the
+input register first holds the new value, and FB_LATENCY must equal that count (37 with the
+test's ``in_valid`` 34 cycles after the CIC ``valid``, as in the chip), for a step up, a step
+down and again after the next case.
+It then leaves out one CIC ``valid``, so that the next sample comes 394 cycles after the last
+one, and FB_LATENCY must read 255, where the count stops.
+
+The count cannot reach 255 from the pins: the biquad engine starts a sample only at a CIC
+``valid`` and gives the output stage's ``in_valid`` a fixed 34 cycles later, or none when the
+engines stop (read in the RTL, not proved).
+The bench at the pins therefore checks the first part only, as FB_LATENCY = 37 in the workload
+and fixed runs.
+
+Two faults of the FB_LATENCY update in ``rtl/out_stage.sv`` were run on copies of the RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Fault
+     - Result
+   * - condition of the stop inverted, ``latency_count != 8'hff``
+     - the unit test fails at the step up (FB_LATENCY 36, the register loaded 37 cycles after
+       the CIC ``valid``); the bench fails in the ``workload`` and ``fixed`` runs (FB_LATENCY
+       reads 36)
+   * - stop removed, ``latency_count + 8'd1`` always
+     - the unit test fails at the missing ``valid`` (FB_LATENCY 0, 255 expected); the bench at
+       the pins cannot show it, as above
+
 Mutants
 -------
 
@@ -567,6 +598,9 @@ Known weaknesses
   clamp acts.
   The output stage unit test reaches them by writing the integrator states, and the model by
   ``test_modulator``.
+* The stop of the FB_LATENCY count at 255 cannot be reached from the pins, since every sample
+  reaches the output stage 34 cycles after its CIC ``valid`` (read in the RTL, not proved).
+  Only the output stage unit test reaches it, by leaving out a CIC ``valid``.
 * SRAM power comes from the kit's Liberty views of the macros, so every power figure that
   includes the SRAMs is an estimate.
 * The ten runs are judged on the RTL. Coverage of lines and branches passes (sign-off run of

@@ -22,6 +22,10 @@ module madanga_tb;
     localparam logic [31:0] CHIP_ID_VALUE = 32'h4D41_4E43;
     localparam logic [31:0] IDCODE_VALUE  = 32'h10A5_C0DF;
 
+    // Feedback path of the specification, CIC valid to the output-stage input register: 2 cycles to
+    // the first section's product stage, 8 sections of 4, 2 for the sum and 1 for the register
+    localparam int FB_PATH_CYCLES = 2 + 8 * 4 + 2 + 1;
+
     // CTRL bits
     localparam int ANC_EN   = 0;
     localparam int LMS_EN   = 1;
@@ -700,6 +704,8 @@ module madanga_tb;
         reg_read(FB_LATENCY, value);
         if (value[31:8] !== 0 || value == 0 || value > 72)
             fail($sformatf("FB_LATENCY reads %0d, outside 1 to 72", value));
+        if (value != FB_PATH_CYCLES)
+            fail($sformatf("FB_LATENCY reads %0d, the feedback path takes %0d cycles", value, FB_PATH_CYCLES));
         $display("FIGURE fb_latency_cycles %0d", value);
         reg_read(LMS_PASS_CYCLES, value);
         if (with_lms) begin

@@ -1,4 +1,5 @@
-// Output stage unit test: modulator clamps and overload reset against the specification's loop
+// Output stage unit test: modulator clamps and overload reset against the specification's loop,
+// and FB_LATENCY's count against the input register
 `timescale 1ns/1ps
 module out_stage_tb;
 
@@ -29,13 +30,14 @@ module out_stage_tb;
     logic interp_load;
     logic fb_valid;
     logic in_valid;
+    logic fb_hold;
 
     assign sub_cnt     = frame_cnt % 360;
     assign bit_phase   = frame_cnt % 45;
     assign bit_slot    = sub_cnt / 45;
     assign amp_launch  = rst_n && bit_phase == 7;
     assign interp_load = rst_n && bit_slot == 1 && bit_phase == 44;
-    assign fb_valid    = rst_n && sub_cnt == 340;
+    assign fb_valid    = rst_n && sub_cnt == 340 && !fb_hold;
     assign in_valid    = rst_n && sub_cnt == 14;
 
     out_stage dut (
@@ -155,10 +157,43 @@ module out_stage_tb;
         end
     endtask
 
+    // Waits for the negative edge in the cycle of sub_cnt = sub
+    task automatic wait_sub(input int sub);
+        do
+            @(negedge clk);
+        while (sub_cnt != sub);
+    endtask
+
+    // Puts a new DC level on y_fb in the cycle of a CIC valid, counts the cycles until the input
+    // register first holds a new value, and compares FB_LATENCY with the count
+    task automatic measure_latency(input longint new_level, input string what);
+        logic [23:0] old_v;
+        int          cycles;
+        wait_sub(340);
+        if (!fb_valid)
+            fail($sformatf("%s: no CIC valid at sub_cnt 340", what));
+        old_v = dut.v;
+        y_fb = new_level[23:0];
+        cycles = 0;
+        do begin
+            @(negedge clk);
+            cycles = cycles + 1;
+            if (cycles > 360)
+                fail($sformatf("%s: the input register holds its value 360 cycles after the CIC valid", what));
+        end while (dut.v === old_v);
+        if (dut.v !== new_level[23:0])
+            fail($sformatf("%s: the input register holds %0d, %0d expected", what, dut.v, new_level[23:0]));
+        if (fb_latency !== 8'(cycles))
+            fail($sformatf("%s: FB_LATENCY %0d, the input register took the new sample %0d cycles after the CIC valid",
+                           what, fb_latency, cycles));
+        $display("%s: FB_LATENCY %0d, input register loaded %0d cycles after the CIC valid", what, fb_latency, cycles);
+    endtask
+
     longint level;
 
     initial begin
         rst_n = 1'b0;
+        fb_hold = 1'b0;
         run = 1'b0;
         enable = 1'b0;
         y_fb = 24'd0;
@@ -196,6 +231,20 @@ module out_stage_tb;
         if (resets == 0 || overload)
             fail($sformatf("limit cycle: %0d clamped slots and %0d resets, overload %b", clamped_slots, resets, overload));
         $display("limit cycle: %0d clamped slots, %0d overload resets, overload cleared", clamped_slots, resets);
+
+        // FB_LATENCY: cycles from the feedback CIC's valid to the first cycle in which the input
+        // register holds the new v[k], counted here from a step on y_fb, and 255 at most
+        measure_latency(level + 64'sd4096, "step up");
+        measure_latency(level, "step down");
+        fb_hold = 1'b1;
+        wait_sub(340);
+        wait_sub(20);
+        fb_hold = 1'b0;
+        if (fb_latency !== 8'd255)
+            fail($sformatf("FB_LATENCY of a sample 394 cycles after the last CIC valid: %0d, 255 expected",
+                           fb_latency));
+        $display("no CIC valid in the 394 cycles before a sample: FB_LATENCY 255");
+        measure_latency(level + 64'sd4096, "after the missing valid");
 
         $display("OUT-STAGE PASS");
         $finish;

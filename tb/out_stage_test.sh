@@ -1,5 +1,5 @@
 #!/bin/bash
-# Output stage unit test in Icarus Verilog: modulator clamps and overload reset
+# Output stage unit test in Icarus Verilog: modulator clamps, overload reset and FB_LATENCY
 # RTL=folder runs it on another copy of the RTL, OUT=folder keeps the build elsewhere
 set -euo pipefail
 cd "$(dirname "$0")/.."
