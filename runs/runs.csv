@@ -52,3 +52,6 @@ eco_2244,2026-12-27 22:44,a57673a,make eco-gds in the build of flow_1039 (GDS st
 signoff_0059,2026-12-28 00:59,a57673a,whole sign-off on eco_2244's layout,+0.040,0,+0.028 (on parasitics missing 23 nets),not read,"33 (M2.d 12, M3.d 17, M4.d 2, M5.d 2)",not read,"SIGNOFF FAIL: 24 passed; routing, drc, lvs and parasitics fail on 23 open clock nets and their minimum-area markers; record not taken into runs/signoff.csv"
 eco_0117,2026-12-28 01:17,061ef7f with a scratch copy of flow/eco.tcl that routes all 143 nets of the non-default rule again (the selection of 12e0733),ECO route on flow_1039 (flow variant ecob; no report stage and no GDS),+0.040 (ecob_timing),0,+0.022 (ecob_timing; shift),not read,0 router markers; DRC not run,not read,"sign-off's routing check passes (ecob_routing, 6 of 6); slack 63, clocks 30, electrical 28 pass; own capture check passes (scan_en hold +0.047 ns fast); skew 0.935 ns; no GDS, DRC, LVS or whole sign-off"
 ci_0143,2026-12-28 01:43,061ef7f,bash .ci/run with an empty HOME on a fresh clone,not read,not read,not read,not read,not run,not read,ci: 8 passed (also ci_2312 on a57673a)
+bench_1035,2026-12-28 10:35,032c6ec (working tree before the commit),signoff run --only bench on the RTL,not run,not run,not run,not run,not run,not run,"bench 15 of 15; FIGURE fb_latency_cycles 37, lms_pass_cycles 790"
+bench_1038,2026-12-28 10:38,032c6ec with a scratch copy of rtl/out_stage.sv (latency_count != 8'hff in the FB_LATENCY update),signoff run --only bench on the faulty RTL,not run,not run,not run,not run,not run,not run,"bench 13 of 15: workload and fixed fail, FB_LATENCY reads 36 where the feedback path takes 37"
+ci_1105,2026-12-28 11:05,032c6ec,bash .ci/run with an empty HOME on a fresh clone,not read,not read,not read,not read,not run,not read,"ci: 8 passed; bench 15 of 15, coverage 3 of 3, mutants 86.7% (25 of 30 by the design's own bench) and control 95%; output stage unit test passes with the FB_LATENCY checks"
